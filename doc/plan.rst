@@ -1,0 +1,506 @@
+Demapper slice specification
+============================
+
+The slice is one of the 64 soft demappers of a 1.6T coherent DSP. It demaps
+the four real dimensions of one dual-polarization carrier (XI, XQ, YI, YQ).
+Each dimension carries an 8-PAM symbol whose label is one sign bit and two
+Gray-coded amplitude bits. Every sample is demapped twice. The first pass uses
+the channel sample alone and sends 5-bit extrinsic LLRs to the FEC decoder.
+When the decoder's a priori LLRs for that frame come back, the stored sample is
+demapped again with them, and the new extrinsic LLRs go to the decoder as well.
+
+The block is built in ASAP7 with LVT and SLVT cells (SLVT at most 35% of
+cells). It closes at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and hold is
+also checked at FF. The ports, registers and their outcomes are given in the
+interface specification. The arithmetic of the demapper follows the max-log
+approximation of the log-likelihood ratio described in the reference thesis
+*Digital demodulator architecture* (UFRJ, 2008), chapter on soft-decision
+demapping.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Macros
+     - Utilization
+     - Layers
+   * - lane
+     - ``dmp_lane``
+     - 4
+     - 21,000
+     - 2 ``fakeram7_256x32`` (sample store)
+     - 52%
+     - M1-M5
+   * - exchange
+     - ``dmp_exchange``
+     - 1
+     - 22,500
+     - 8 ``fakeregfile_128x64``
+     - 46%
+     - M1-M6
+   * - slice (top)
+     - ``dmp_slice``
+     - 1
+     - 10,000 of its own
+     - none
+     -
+     - M1-M7, M8-M9 power only
+
+The lanes are instantiated as ``u_lane_xi``, ``u_lane_xq``, ``u_lane_yi`` and
+``u_lane_yq``, and the exchange as ``u_exchange``. One lane layout serves all
+four copies. The metric width ``METRIC_WIDTH`` (accepted from 9 to 12) is set
+in the package ``dmp_pkg``, because a hardened block is instantiated without
+parameter overrides.
+
+Each lane holds an input register, the sample store (``dmp_sample_store``, two
+SRAMs behind one wrapper), four demap engines (``dmp_demap_engine``, one sample
+a cycle each) and an output register. The exchange holds the interleaver (write
+crossbar, four banks, sequential read-out and the output buffer toward the
+decoder) and the de-interleaver (sequential write from the decoder, four banks
+and the read crossbar toward the lanes). Each bank is a ``fakeregfile_128x64``
+behind the wrapper ``dmp_bank``. The top holds the APB3 register file in the
+``pclk`` domain, the configuration and status crossings, the two table sets,
+the frame sequencer, the two feedthrough stages and the reset synchronizers.
+Clock gates (``dmp_clock_gate``, an ``ICGx1`` cell) and synchronizers
+(``dmp_sync``) have wrappers of their own.
+
+Samples, labels and groups
+--------------------------
+
+A sample ``y`` is an 8-bit two's complement number. The eight points of a
+dimension lie at ``16 * A`` with amplitude ``A`` in {-7, -5, -3, -1, 1, 3, 5,
+7}. The label of a point has three bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A``
+     - -7
+     - -5
+     - -3
+     - -1
+     - 1
+     - 3
+     - 5
+     - 7
+   * - ``b0`` (sign)
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``b1``
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``b2``
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+   * - amplitude index ``m``
+     - 3
+     - 2
+     - 1
+     - 0
+     - 0
+     - 1
+     - 2
+     - 3
+
+An LLR is a 5-bit two's complement number, positive when the bit is more
+likely 0. Extrinsic LLRs are limited to -15 to 15. A priori LLRs from the
+decoder may take any 5-bit value, -16 included.
+
+A group is the three LLRs of one sample, 15 bits: ``b0`` in bits 4:0, ``b1`` in
+bits 9:5 and ``b2`` in bits 14:10. Within a lane, sample ``j`` (0 to 3) takes
+bits ``8j+7:8j`` of the lane's 32-bit sample word, and its group takes bits
+``15j+14:15j`` of the lane's 60-bit LLR words. Lane ``d`` (0 for XI, 1 XQ, 2 YI,
+3 YQ) takes bits ``32d+31:32d`` of ``eq_data``. Across the slice, group ``g =
+4d + j`` names sample ``j`` of lane ``d``.
+
+Demap arithmetic
+----------------
+
+The table set of a frame gives a noise scale ``s`` for each dimension (8 bits,
+unsigned) and a prior penalty ``p[m]`` for each amplitude index (8 bits,
+unsigned, shared by the four dimensions). The penalty is the negated
+Maxwell-Boltzmann log-prior of that amplitude in LLR units.
+
+For each sample the engine computes, with every step exact in integers:
+
+#. The scaled sample ``t = floor(y * s / 256)`` (range -128 to 126).
+#. The energy and prior term ``c[m] = floor(A_m^2 * s / 32) + p[m]`` for
+   ``A_m`` = 1, 3, 5, 7 (range 0 to 645).
+#. The a priori term of each point, ``q = -(b0 * La0 + b1 * La1 + b2 * La2)``,
+   where ``La0``, ``La1`` and ``La2`` are the sample's a priori LLRs. In a
+   first pass all three are 0.
+#. The metric of each point, ``M = sat(A * t - c[m] + q)``, where ``sat``
+   limits to the signed range of ``METRIC_WIDTH`` bits (-512 to 511 at 10
+   bits). Before the limit the value lies between -1589 and 944.
+#. For each label bit ``k``, the maxima ``max0_k`` and ``max1_k`` of the four
+   metrics whose label bit ``k`` is 0 and 1 (the six max-of-four trees).
+#. The extrinsic LLR ``E_k = sat5(max0_k - max1_k - La_k)``, where ``sat5``
+   limits to -15 to 15.
+
+At 10 bits the limit cuts a metric only at extreme scales, priors and a priori
+LLRs. The reference model applies the same limits bit for bit, so every width
+from 9 to 12 is tested against it.
+
+Data flow and schedule
+----------------------
+
+Work is scheduled in slots of 64 issues. A first-pass slot takes one frame of
+64 beats from the equalizer. A feedback slot demaps one stored frame again with
+its a priori LLRs. Slots alternate, first pass then feedback, and together form
+a period of 128 cycles at full rate. In both kinds of slot each lane demaps four
+samples a cycle, so the slice takes on average two new samples per dimension
+per cycle (2.125 GBd).
+
+First-pass slot
+~~~~~~~~~~~~~~~
+
+A first-pass slot starts with an accepted beat that carries ``eq_sof`` and ends
+with its 64th accepted beat. Gaps in ``eq_valid`` are allowed. The frame number
+``n`` counts first-pass frames modulo 8 from 0 after a core reset. Beat ``t``
+of frame ``n`` is written into store slot ``n`` at word ``t`` in every lane,
+and demapped with zero a priori LLRs. Slots 0 to 3 lie in the first SRAM of a
+lane and slots 4 to 7 in the second.
+
+Feedback slot
+~~~~~~~~~~~~~
+
+At the 64th handshake of a first-pass slot the sequencer picks the oldest
+a priori frame that is complete in the de-interleaver and still belongs to a
+stored frame. The feedback slot then issues 64 consecutive beats, ``t`` = 0 to
+63, reading word ``t`` of the frame's store slot in every lane and the matching
+a priori groups from the de-interleaver. If no a priori frame is complete, the
+feedback slot stays idle for 64 cycles. If one is complete but the output
+buffer rule below does not yet allow the slot to start, the slot waits until it
+does.
+
+The store holds the last eight first-pass frames. A first-pass slot for frame
+``n`` overwrites store slot ``n mod 8``. If that slot still waits for its
+feedback pass, the old frame is counted as missed (``MISSED``). An a priori
+frame belongs to the stored frame that waited under its number when its first
+beat was accepted. If that frame has since been overwritten, or no frame waits
+under its number, the a priori frame is discarded when complete and counted
+(``DISCARDED``).
+
+Interleaving
+~~~~~~~~~~~~
+
+The exchange routes the 16 groups of each issue through the write crossbar into
+the half of the interleaver that the slot fills. Bank ``b`` (0 to 3) holds four
+groups a word, slot ``s`` in bits ``15s+14:15s`` and zeros in bits 63:60. The
+two halves are addresses 0 to 63 and 64 to 127. In beat ``t`` of a frame,
+group ``g`` goes to position ``P = 5g + t mod 16``, that is bank ``P / 4``,
+slot ``P mod 4``, at address ``A_b(t)`` of the half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Definition
+     - Inverse
+   * - crossbar position ``P_t(g)``
+     - ``(5g + t) mod 16``
+     - ``g = 13 (P - t) mod 16``
+   * - bank address ``A_b(t)``
+     - ``(rev6(t) + K_b) mod 64``, ``K`` = 7, 28, 49, 6
+     - ``t = rev6((A - K_b) mod 64)``
+
+``rev6`` reverses the six bits of the beat index. ``A_b`` is a permutation of 0
+to 63 for every bank, ``P_t`` is a permutation of the 16 positions in every
+beat, and no bank is written at address 63 in the first beat of a frame.
+
+The read-out sends address ``r`` of all four banks of a half as beat ``r`` of a
+240-bit frame toward the decoder, position ``P = 4b + s`` in bits
+``15P+14:15P``. It starts only after the half's last write, and halves are read
+in the order in which they were filled. The de-interleaver writes the decoder's
+beat ``r`` at address ``r`` of one of its halves. A feedback slot reads bank
+``b`` at ``A_b(t)`` in beat ``t`` and gives lane group ``g`` the group at
+position ``P_t(g)``.
+
+Output buffer and slot start rule
+---------------------------------
+
+The read-out feeds an output buffer of 18 beats of 245 bits (data, start of
+frame, pass and frame number) ahead of the ``dec_ext`` port. The 18 entries
+count the beat in the output register and reads in flight. A beat is read out
+of a bank whenever the buffer has a free entry for it.
+
+A slot may start filling half ``h`` only when the beats of the earlier frame in
+``h`` that are still unsent (``U``) fit in the buffer's free entries and ``U``
+is at most 15. The exchange evaluates this rule in every cycle into the
+registered flag ``half_ok[h]``. The sequencer registers its start decision from
+that flag, so the state that the flag reflects lies at least three edges
+before the slot's first issue. Reads lower the free space by exactly as much as
+they lower ``U``, and decoder transfers only raise it, so once the rule holds
+it keeps holding. From then on the half is read one address a cycle whatever
+``dec_ext_ready`` does, and its last read comes no later than edge 12 of the
+new slot, one edge before the slot's first bank write.
+
+The sizes follow from the full rate. A frame's last bank write lands 13 + 63
+edges after its slot's first issue, and its 64 reads follow one a cycle. When
+the next slot into the same half starts 128 cycles after the first, the reads
+therefore run until its edge 12, and 15 of them come after the edge three
+before its start. A steady stream to a ready decoder
+holds three beats in the buffer (one read in flight, one entry and the output
+register), so 15 free entries need 18. The full rate then needs no idle cycle.
+
+A long stall of ``dec_ext_ready`` fills the buffer, stops the read-out, clears
+``half_ok`` and so holds the next slot, which then lowers ``eq_ready``. No
+beat is lost.
+
+Pipeline and latency
+--------------------
+
+The sequencer issues a beat at the edge at which the equalizer handshake takes
+place (first pass) or at a free edge of a feedback slot. Every stage below
+counts clock edges after that issue edge. Every signal between partitions
+leaves a register and enters a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Lane
+     - Exchange
+     - Top
+   * - 0
+     - input register takes the samples
+     -
+     - issue control register
+   * - 1
+     - control register, sample delay register
+     - read control register
+     -
+   * - 2
+     - store write or read (SRAM clock)
+     - de-interleaver bank read
+     -
+   * - 3
+     - store output register
+     - read crossbar register, drives the lanes
+     -
+   * - 4
+     - scaling, first stage; a priori register
+     -
+     -
+   * - 5
+     - scaled sample ``t``, terms ``c`` and ``q``
+     -
+     -
+   * - 6
+     - eight metrics
+     -
+     -
+   * - 7, 8
+     - max-of-four trees
+     -
+     -
+   * - 9
+     - extrinsic, limit, lane output register
+     -
+     - write control register
+   * - 10
+     -
+     - input register
+     -
+   * - 11, 12
+     -
+     - write crossbar
+     -
+   * - 13
+     -
+     - bank write
+     -
+
+A sample's LLRs are written into an interleaver bank 13 cycles after the
+handshake of its beat, within the decoder's limit of 15. The store is accessed
+at edge 2 in both kinds of slot, a write in first-pass slots and a read in
+feedback slots, so a single-port SRAM never gets two requests in one cycle, also
+across a slot boundary. The a priori path, from the read control to the lane's
+a priori register at edge 4, starts at the same issue edge as the store path,
+so the two need no lead and a feedback slot can follow a first-pass slot with
+no idle cycle. The register at each partition boundary costs one of the three
+spare cycles of the original twelve-cycle budget, and the two-stage scaling a
+second.
+
+Table sets
+----------
+
+New table values are written over APB and take effect at the start of a
+first-pass slot. Each frame is demapped in both passes with the set that was in
+force at its first pass, so the core keeps two sets and a set tag for each
+store slot. A transfer from the register file loads the set that is not
+current, then marks it to become current at the next first-pass slot start. A
+load waits while any stored frame that still waits for its feedback pass uses
+that set, or while a beat that uses it is still ahead of the metric stage. A
+load into a set that is not yet current replaces it. Both sets are sent to the
+lanes, and every issue carries the tag of the set that it uses.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
+analysis. Every flop is a scan flop and shifts on its own clock, and no chain
+mixes ``clk`` and ``pclk`` registers. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both modes, with 5% OCV derates on cells and nets. The SRAM
+views are typical only, so their instances take a 10% derate, and bank and
+store paths are budgeted with 240 ps of access time.
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+synchronized on both edges by a two-flop ``dmp_sync`` in its own domain, so
+every reset effect starts at a clock edge. ASAP7 has no scan flop with an
+asynchronous reset, and every register that needs a reset resets
+synchronously. In ``scan_mode`` the synchronizer is bypassed, so that the reset
+pin drives the reset net directly for test.
+
+At the edge after the core's synchronized reset asserts, ``eq_ready``,
+``dec_apr_ready`` and ``dec_ext_valid`` go low, from registers. The logic
+behind them resets one edge later, so no beat is accepted into logic that is
+in reset and a beat accepted at the last edge before is dropped with the rest
+of the pipeline. On release the port gates and the logic leave reset at the
+same edge. After a core reset the core requests the whole configuration from
+the register file and keeps ``eq_ready`` low and the sequencer idle until it has
+arrived, so the first frame uses the current register values. The first
+accepted beat on each input is the next one that carries its start of frame.
+Beats before it are accepted and discarded.
+
+An APB reset alone returns the register file to its defaults. The core keeps
+the table sets that it took last. A core reset alone leaves the register file
+as it is. The feedthrough stages have no reset and keep carrying ``ft_in`` to
+``ft_out`` through any reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Covers
+   * - ``rst_n``
+     - 50 ns (54 ``clk`` cycles and 5 ``pclk`` cycles)
+     - synchronizers, the pipeline, and the configuration and status
+       handshakes as seen from ``pclk``
+   * - ``presetn``
+     - 50 ns (5 ``pclk`` cycles)
+     - synchronizers and both handshakes as seen from ``clk``
+
+Both clocks run during a reset.
+
+Crossings
+~~~~~~~~~
+
+Configuration crosses from ``pclk`` to ``clk`` as held data under a
+four-phase request and acknowledge handshake, and status crosses back the same
+way. The held data registers have no reset and are loaded only while both the
+request and the acknowledge are low, so a reset on either side never changes
+data that the other side may still take. The synchronizer flops have no reset.
+Every other signal stays in one domain. The core raises its own configuration
+request after a core reset, and the register file answers it with a transfer
+of the current values.
+
+Floorplan of the base revision
+------------------------------
+
+The first estimate takes 0.14 um2 a cell (a fifth of them scan flops of 0.36
+um2), 351 um2 for a ``fakeram7_256x32`` and 281 um2 for a
+``fakeregfile_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Estimate
+   * - lane, (21,000 x 0.14 + 2 x 351) / 0.52
+     - 7,000 um2, 105 x 66.5 um
+   * - exchange with output buffer, (22,500 x 0.14 + 8 x 281) / 0.46
+     - 11,730 um2
+   * - channels between partitions
+     - 10 um, within the 12 um limit
+   * - lane stack with 5 um pin clearance north and south
+     - 2 x 66.5 + 10 + 2 x 5 = 153 um
+   * - die height, stack / 0.92
+     - about 166 um, of which the reserved south band is 13.3 um
+   * - die width at 2.2 to 1
+     - about 366 um, east column about 126 um
+
+The lanes form a 2 by 2 block on the west side, XI and XQ in the west column
+and YI and YQ in the east column, north row first. The exchange sits east of
+them against the east edge, and the top's own logic sits in the north-east
+region above the exchange. The feedthrough crosses the lanes on M6, which the
+lanes leave to the top, and passes the exchange through the north-east region.
+The first feedthrough stage sits in the channel between the lane columns and
+the second in the north-east region. The decoder pins lie on the east edge
+beside the exchange, the ``ft_out`` pins on the east edge beside the
+north-east region on M4 and M6, and the equalizer and ``ft_in`` pins on the
+west edge. APB, clocks and resets are on the north edge and scan on the south
+edge. Every west, north and east pin and every partition lies above the
+reserved south band.
+
+Lane pins are samples on the west edge, the LLR buses on the east edge, control
+and tables on the north edge and scan on the south edge. Macros sit at
+partition edges with their pin side facing the logic they serve, with room for
+about five hold buffers on each SRAM input. The final outline is derived at RTL
+freeze from the measured areas at these utilizations.
+
+Power
+-----
+
+Lanes carry their grid on M1 to M5 with supply pins on M5, and the exchange on
+M1 to M6 with pins on M6. The top adds straps on M6 and M7 and a mesh on M8 and
+M9, fed at flip-chip bumps on a 40 um pitch for each rail, VDD and VSS offset
+by 20 um and aligned to the north-west corner. Each bump is modeled as points
+on the M9 straps under a 16 um pad. The 3% static IR budget is split as 2.5%
+for the top and 0.5% inside each partition, with 4 mW for each
+``fakeram7_256x32`` and 6 mW for each ``fakeregfile_128x64``. The eight banks
+alone draw 48 mW in the exchange, so the top's straps are denser over it.
+
+Reduced revision
+----------------
+
+In the reduced revision the south edge moves up by 8% of the height across the
+full width. The reserved band of the base revision holds only top-level decap,
+spare cells and the escapes of the scan pins. The lane layout is reused
+unchanged, and the exchange and top are laid out again from the same netlists
+at the same utilization and channel limit. The reduced die keeps the base
+revision's coordinates, and builds its rows and tracks from the base origin
+with explicit offsets, so every remaining row, track, pin and lane instance
+keeps its exact position. Scan pins keep their x positions on the new south
+edge.
