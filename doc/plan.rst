@@ -396,8 +396,8 @@ At the edge after the core's synchronized reset asserts, ``eq_ready``,
 ``dec_apr_ready`` and ``dec_ext_valid`` go low, from registers. The logic
 behind them resets one edge later, so no beat is accepted into logic that is
 in reset and a beat accepted at the last edge before is dropped with the rest
-of the pipeline. On release the port gates and the logic leave reset at the
-same edge. After a core reset the core requests the whole configuration from
+of the pipeline. On release no port accepts a beat before the logic behind it
+has left reset. After a core reset the core requests the whole configuration from
 the register file and keeps ``eq_ready`` low and the sequencer idle until it has
 arrived, so the first frame uses the current register values. The first
 accepted beat on each input is the next one that carries its start of frame.
