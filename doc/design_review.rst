@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, and a second set of cases was raised later from the same two
+documents. Each row gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. Where the cover is not built
+yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With a 12-cycle write pipeline, two slots that wait for their half to
+       be read out take 140 cycles (1.83 samples per dimension per cycle).
+       Starting at 128 instead lets a decoder stall of 76 cycles overwrite 13
+       unsent beats.
+     - serious
+     - An output buffer ahead of ``dec_ext``, and a slot starts only when the
+       unsent beats of its half fit in the buffer. The buffer is 18 beats,
+       derived in the specification (Output buffer and slot start rule) from
+       the 13-edge write pipeline, the three-edge status latency and three
+       beats in flight.
+     - Testbench run ``stalls`` (``dec_ext_ready`` low for 1, 13 and 100
+       cycles at every phase of the read-out), checked beat for beat; the
+       workload run's ``samples_per_cycle`` figure, at least 1.98.
+   * - R2
+     - Moving the die's lower-left corner up by 12.4 um moves every track and
+       row, so west and east pins and reused lanes land off their old places.
+     - serious
+     - The reduced revision keeps the base coordinates and builds rows and
+       tracks from the base origin with explicit offsets.
+     - Not built yet: the pin comparison of the two revisions' DEFs, with
+       tracks and lane positions, seen to fail on a DEF with one pin moved by
+       one track.
+   * - R3
+     - The eight banks draw 48 mW in the exchange's area, so the top's drop
+       over the exchange is about 2.8% against a 2% top share.
+     - serious
+     - The budget is 2.5% for the top and 0.5% inside each partition, and the
+       top's straps are denser over the exchange.
+     - Not run yet: sign-off's ir check on each level, fed at the bumps.
+   * - R4
+     - After a core reset alone, ``eq_ready`` rises before the configuration
+       has crossed from ``pclk``, so the first frame uses reset tables.
+     - serious
+     - The core requests the configuration on release and keeps ``eq_ready``
+       low and the sequencer idle until it has arrived.
+     - Testbench run ``core_reset``: non-default tables, core reset in
+       mid-traffic, a beat offered in the first cycle after release, first
+       frame checked against the model with the programmed tables.
+   * - R5
+     - ``rst_n`` falling between edges leaves the registered readies high at
+       the next edge, and the beat counted by the neighbour is discarded.
+     - minor
+     - Replaced by case S2 below: the readies fall from a register two edges
+       after the synchronizer, and the logic behind them resets one edge
+       later, so a beat accepted before the ports close is dropped with the
+       pipeline rather than taken into logic in reset.
+     - Testbench run ``core_reset``: ``rst_n`` falls between edges with
+       ``eq_valid`` and ``dec_apr_valid`` high; the readies and
+       ``dec_ext_valid`` are low from the third edge on, and no accepted beat
+       produces output.
+   * - R6
+     - The lane stack of 143 um does not fit above the reserved band of a
+       155 um die with pin clearance.
+     - minor
+     - The height is derived from the stack plus 5 um clearance north and
+       south (about 166 um), and fixed at RTL freeze from measured areas.
+     - The CI floorplan check holds every partition and every west, north
+       and east pin above the band.
+   * - R7
+     - A table change between a frame's first and feedback pass gives one
+       sample LLRs from two tables.
+     - minor
+     - Two table sets with a tag per stored frame; a further change waits
+       until no stored frame uses the older set.
+     - Testbench run ``tables``: the prior changes between a frame's two
+       passes, both checked with the frame's own set.
+   * - R8
+     - The a priori read must lead the store read by the difference of their
+       latencies, and a feedback slot is known only one cycle ahead.
+     - minor
+     - Both paths start at the same issue edge and reach the metric stage
+       together, so no lead is needed (Pipeline and latency).
+     - Testbench run ``eq_errors``: ``eq_valid`` gaps just before the end of
+       a first-pass slot, with the feedback LLRs checked against the model.
+   * - R9
+     - The SRAM views are typical only, so a 5% derate understates their
+       access and fails the sdc check.
+     - minor
+     - A 10% cell derate on the SRAM instances in both modes and 240 ps of
+       access in the budgets.
+     - Sign-off's sdc check in every early run, on every level.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A decoder whose output waits for ``dec_apr_ready`` lowers
+       ``dec_ext_ready`` while both de-interleaver halves are full, and the
+       feedback slot that would free one cannot start. Nothing moves again.
+     - serious
+     - Interface rule 1: ``dec_ext_ready`` never waits for
+       ``dec_apr_ready``. No finite buffer in the slice can avoid the loop
+       otherwise.
+     - Testbench run ``coupled``: a decoder model that couples its ports
+       within rule 1 runs without deadlock.
+   * - S2
+     - A reset gate that asserts asynchronously changes ``eq_ready``,
+       ``dec_apr_ready`` and ``dec_ext_valid`` inside the neighbours' setup
+       window.
+     - serious
+     - Both edges of each reset are synchronized. The port gate is a clock
+       register, and the logic behind it resets one edge later.
+     - Testbench run ``core_reset`` (as R5). Timing of the gate registers is
+       covered by the port budgets.
+   * - S3
+     - After a core reset alone, the decoder returns old frames whose 3-bit
+       numbers match new ones, and their LLRs are paired with new samples.
+     - serious
+     - Interface rule 2: the decoder discards every frame of the slice while
+       ``rst_n`` is low, and ``rst_n`` stays low until it has.
+     - Testbench run ``core_reset``: the decoder model flushes its frames
+       during the reset, and every frame after it is checked.
+   * - S4
+     - A core reset in mid-frame shifts every later frame if the slot simply
+       counts 64 beats.
+     - serious
+     - After a core reset each input accepts and discards beats until its
+       next start of frame (Equalizer input, Decoder a priori input).
+     - Testbench run ``core_reset``: the sources continue in mid-frame after
+       release.
+   * - S5
+     - Resetting the demapper clears the feedthrough bus of two other blocks.
+     - minor
+     - The 1,024 feedthrough flops have no reset and no clock gate.
+     - Every testbench run checks ``ft_out`` against ``ft_in`` two cycles
+       earlier, through every reset.
+   * - S6
+     - An APB reset clears the configuration request and its held data while
+       the core may still load them.
+     - serious
+     - The held data registers have no reset and load only while request and
+       acknowledge are both idle.
+     - Testbench run ``resets``: APB and core resets in each cycle of a
+       transfer; the core's tables are then the old or the new set, never a
+       mix.
