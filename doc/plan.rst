@@ -303,11 +303,11 @@ leaves a register and enters a register.
      - read crossbar register, drives the lanes
      -
    * - 4
-     - scaling, first stage; a priori register
+     - scaled sample ``t``; a priori register
      -
      -
    * - 5
-     - scaled sample ``t``, terms ``c`` and ``q``
+     - multiples of ``t``, terms ``c`` and ``q``
      -
      -
    * - 6
@@ -343,8 +343,8 @@ across a slot boundary. The a priori path, from the read control to the lane's
 a priori register at edge 4, starts at the same issue edge as the store path,
 so the two need no lead and a feedback slot can follow a first-pass slot with
 no idle cycle. The register at each partition boundary costs one of the three
-spare cycles of the original twelve-cycle budget, and the two-stage scaling a
-second.
+spare cycles of the original twelve-cycle budget, and the split of the metric
+sum over two stages a second.
 
 Table sets
 ----------

@@ -61,12 +61,14 @@ package dmp_pkg;
 
   // Crossbar position of group g in cycle t
   function automatic logic [3:0] group_position(input logic [3:0] group, input logic [5:0] beat);
-    group_position = 4'(5 * group + beat[3:0]);
+    group_position = group * 4'd5 + beat[3:0];
   endfunction
 
   // Group found at position q in cycle t
   function automatic logic [3:0] position_group(input logic [3:0] position, input logic [5:0] beat);
-    position_group = 4'(13 * (position - beat[3:0]));
+    logic [3:0] difference;
+    difference = position - beat[3:0];
+    position_group = difference * 4'd13;
   endfunction
 
 endpackage
