@@ -56,7 +56,8 @@ The lanes are instantiated as ``u_lane_xi``, ``u_lane_xq``, ``u_lane_yi`` and
 ``u_lane_yq``, and the exchange as ``u_exchange``. One lane layout serves all
 four copies. The metric width ``METRIC_WIDTH`` (accepted from 9 to 12) is set
 in the package ``dmp_pkg``, because a hardened block is instantiated without
-parameter overrides.
+parameter overrides. It is 12, the width whose lane came nearest the planned
+size at the first synthesis (see the runs record).
 
 Each lane holds an input register, the sample store (``dmp_sample_store``, two
 SRAMs behind one wrapper), four demap engines (``dmp_demap_engine``, one sample
@@ -154,16 +155,17 @@ For each sample the engine computes, with every step exact in integers:
    where ``La0``, ``La1`` and ``La2`` are the sample's a priori LLRs. In a
    first pass all three are 0.
 #. The metric of each point, ``M = sat(A * t - c[m] + q)``, where ``sat``
-   limits to the signed range of ``METRIC_WIDTH`` bits (-512 to 511 at 10
-   bits). Before the limit the value lies between -1589 and 944.
+   limits to the signed range of ``METRIC_WIDTH`` bits (-2048 to 2047 at 12
+   bits). Before the limit the value lies between -1589 and 944, so at 12
+   bits the limit never acts.
 #. For each label bit ``k``, the maxima ``max0_k`` and ``max1_k`` of the four
    metrics whose label bit ``k`` is 0 and 1 (the six max-of-four trees).
 #. The extrinsic LLR ``E_k = sat5(max0_k - max1_k - La_k)``, where ``sat5``
    limits to -15 to 15.
 
-At 10 bits the limit cuts a metric only at extreme scales, priors and a priori
-LLRs. The reference model applies the same limits bit for bit, so every width
-from 9 to 12 is tested against it.
+At 9 to 11 bits the limit cuts a metric only at extreme scales, priors and a
+priori LLRs. The reference model applies the same limits bit for bit at any
+width from 9 to 12.
 
 Data flow and schedule
 ----------------------

@@ -3,7 +3,7 @@
 package dmp_pkg;
 
   // Lane metric width, accepted from 9 to 12
-  localparam int METRIC_WIDTH = 10;
+  localparam int METRIC_WIDTH = 12;
 
   // Sample, LLR and group widths
   localparam int SAMPLE_WIDTH = 8;
