@@ -1,0 +1,29 @@
+# Abstract views of a placed partition
+#
+# Each corner's timing view is written in a session that has loaded that
+# corner alone, and the LEF in a session of its own.
+
+source [file dirname [info script]]/setup.tcl
+
+set view $::env(PNR_VIEW)
+read_db $out_dir/place.odb
+
+# Read the constraints without their port drivers. A driving cell on the clock
+# port would be counted into every arc of the timing model, which the top then
+# reads as a shorter hold time.
+rename set_driving_cell set_driving_cell_from_sdc
+proc set_driving_cell {args} {}
+read_sdc $::env(PNR_SDC)
+rename set_driving_cell ""
+rename set_driving_cell_from_sdc set_driving_cell
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir [file dirname [block_view $level lef]]
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers [block_view $level lef]
+} else {
+  write_timing_model -corner $view -library_name ${level}_$view [block_view $level $view]
+}
+log_step "$level abstract $view written"

@@ -1,0 +1,142 @@
+# Shared flow procedures
+
+set stage_order {floorplan pdn scan place cts route finish}
+
+proc log_step {text} {
+  puts "\[flow\] [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+proc previous_stage {stage} {
+  set index [lsearch -exact $::stage_order $stage]
+  if {$index < 0} {
+    error "unknown stage $stage"
+  }
+  if {$index == 0} {
+    return ""
+  }
+  return [lindex $::stage_order [expr {$index - 1}]]
+}
+
+# Path of a hardened partition's abstract view: lef, ss or ff
+proc block_view {block view} {
+  set dir [file normalize $::out_dir/../../$block/pnr/abstract]
+  if {$view eq "lef"} {
+    return $dir/$block.lef
+  }
+  return $dir/${block}_$view.lib
+}
+
+# Write the database and DEF of a finished stage
+proc save_stage {stage} {
+  write_db $::out_dir/$stage.odb
+  write_def $::out_dir/$stage.def
+  write_verilog $::out_dir/$stage.v
+}
+
+# Instances of a master, ordered by name, optionally filtered by a name pattern
+proc find_instances {master {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Place a list of macros in a row or column from a start point
+proc place_macro_row {insts x y dx dy orient} {
+  foreach inst $insts {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    log_step "macro [$inst getName] [[$inst getMaster] getName] at [format "%.3f %.3f" $x $y] $orient"
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+}
+
+# Ports whose names match any of the patterns
+proc match_ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Keep a group of ports on one edge stretch
+proc pins_on_edge {patterns edge begin end} {
+  set names [match_ports $patterns]
+  if {[llength $names] == 0} {
+    error "no port matches $patterns"
+  }
+  set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
+  log_step "[llength $names] pins on $edge $begin-$end"
+}
+
+# Place every pin group on its edge stretch, on the side's layers
+proc place_pin_groups {groups hor_layers ver_layers} {
+  foreach group $groups {
+    lassign $group edge begin end patterns
+    pins_on_edge $patterns $edge $begin $end
+  }
+  place_pins -hor_layers $hor_layers -ver_layers $ver_layers -min_distance 2 -min_distance_in_tracks
+}
+
+# Setup and hold summary for the stage report
+proc report_stage {stage} {
+  set report $::out_dir/reports/$stage.rpt
+  file mkdir [file dirname $report]
+  report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
+  report_checks -path_delay min -scenes ff -group_path_count 3 -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_worst_slack -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_design_area >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set worst [sta::worst_slack_cmd max]
+  log_step "$stage worst setup slack [format %.1f [expr {$worst * 1e12}]] ps"
+}
+
+# Edge of a macro instance that holds its signal pins: left, right, bottom or top
+proc macro_pin_edge {inst} {
+  set box [$inst getBBox]
+  set counts [dict create left 0 right 0 bottom 0 top 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    set gaps [dict create \
+      left [expr {[$rect xMin] - [$box xMin]}] right [expr {[$box xMax] - [$rect xMax]}] \
+      bottom [expr {[$rect yMin] - [$box yMin]}] top [expr {[$box yMax] - [$rect yMax]}]]
+    dict incr counts [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+# Partial blockages along the pin edge of macros, which keep room for hold buffers
+proc pin_side_bands {insts depth max_density} {
+  set bands {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lassign [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] x0 y0 x1 y1
+    set edge [macro_pin_edge $inst]
+    switch $edge {
+      left { set region [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+      right { set region [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+      bottom { set region [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+      top { set region [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+    }
+    lappend bands [create_blockage -region $region -max_density $max_density]
+    log_step "hold buffer room on the $edge of [$inst getName]"
+  }
+  return $bands
+}

@@ -1,0 +1,30 @@
+# Run one stage of the physical flow
+
+source [file dirname [info script]]/setup.tcl
+
+set stage $::env(PNR_STAGE)
+set previous [previous_stage $stage]
+log_step "$level $stage"
+
+# Load the netlist or the previous stage
+if {$previous eq ""} {
+  read_physical_views
+  read_verilog $::env(PNR_NETLIST)
+  link_design $top_module
+} else {
+  read_db $out_dir/$previous.odb
+}
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+if {[info exists extra_layer_rc]} {
+  foreach {layer resistance} $extra_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+set_dont_use $dont_use_cells
+
+# Run the level's own script for this stage
+source $flow_dir/$level/$stage.tcl
+
+save_stage $stage
+log_step "$level $stage done"

@@ -1,0 +1,52 @@
+# Exchange settings
+
+set top_module dmp_exchange
+set level_macros {fakeregfile_128x64}
+set level_blocks {}
+
+# Floorplan
+set die_area {0 0 126.144 92.88}
+set core_area {1.08 1.08 125.064 91.8}
+set macro_halo 2.0
+set utilization_limit 65
+
+# Banks in two rows, interleaver north and de-interleaver south, pins facing west
+set bank_first_x 27.0
+set bank_pitch 24.3
+set interleaver_pattern u_interleave.*
+set deinterleaver_pattern u_deinterleave.*
+set hold_buffer_band 3.0
+set macro_rules {
+  {fakeregfile_128x64 R0 left}
+}
+
+# Routing and pins
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5}
+
+# Pins by side: edge, stretch in um, port patterns
+set pin_groups {
+  {left   4  89 {lane_ext_data* lane_apr_data*}}
+  {right  4  89 {dec_*}}
+  {top    4 122 {clk core_rst wr_* rd_* apr_* half_ok*}}
+  {bottom 4  24 {scan_*}}
+}
+
+# Power grid
+set supply_pin_layer M6
+set m5_strap_pitch 2.976
+set m6_strap_pitch 4.32
+
+# Scan chains, one entry per chain: clock port, scan input, scan output
+set scan_chains {
+  {clk scan_in[0] scan_out[0]}
+  {clk scan_in[1] scan_out[1]}
+  {clk scan_in[2] scan_out[2]}
+  {clk scan_in[3] scan_out[3]}
+}
+set first_stage_pattern *first_stage*
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,70 @@
+# Slice settings
+
+set top_module dmp_slice
+set level_macros {}
+set level_blocks {lane exchange}
+
+# Floorplan: die at 2.2 to 1, the south band 8% of the height
+set die_area {0 0 366.336 168.48}
+set core_area {1.08 1.08 365.256 167.4}
+set south_band_top 13.5
+
+# Partitions: lower left corners on the pin tracks of M4 to M6 (x in 0.432 um, y in 0.192 um steps)
+set partitions {
+  u_lane_xi   dmp_lane     5.184   95.616 R0
+  u_lane_xq   dmp_lane     5.184   18.624 R0
+  u_lane_yi   dmp_lane   120.096   95.616 R0
+  u_lane_yq   dmp_lane   120.096   18.624 R0
+  u_exchange  dmp_exchange 235.44  18.624 R0
+}
+set max_channel 12.0
+set block_halo 1.0
+
+# Regions of the top's own cells
+set lane_channel {110.16 18.624 120.096 162.576}
+set north_east_region {235.44 121.536 365.256 167.4}
+set channel_registers {ft_stage1_q*}
+set north_east_cells {ft_stage2_q* u_tables.* u_status_counters.* u_status_cdc.* u_apb_regs.* u_cfg_cdc.* u_core_reset.* u_apb_reset.*}
+
+# Routing and pins
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+
+# Pins by side: edge, stretch in um, port patterns. West, north and east pins
+# stay above the south band, ft_out beside the north-east region.
+set pin_groups {
+  {left   14.5 166.5 {eq_* ft_in*}}
+  {right  14.5 119.5 {dec_*}}
+  {right 121.5 167.5 {ft_out*}}
+  {top     2.0 364.3 {clk rst_n pclk presetn apb_*}}
+  {bottom  2.0 364.3 {scan_*}}
+}
+
+set macro_rules {}
+set utilization_limit 75
+
+# Power grid: straps on M6 and M7, mesh on M8 and M9 for power only
+set m5_strap_pitch 4.32
+set m6_strap_pitch 8.64
+set m7_strap_pitch 10.8
+set m7_exchange_pitch 4.32
+set mesh_pitch 20.0
+set mesh_width 1.6
+
+# M8 and M9 carry no resistance in the kit's settings
+set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Scan chains of the top's own flops: four in clk, one in pclk
+set scan_chains {
+  {clk scan_in[20] scan_out[20]}
+  {clk scan_in[21] scan_out[21]}
+  {clk scan_in[22] scan_out[22]}
+  {clk scan_in[23] scan_out[23]}
+  {pclk scan_in[24] scan_out[24]}
+}
+set first_stage_pattern *first_stage*
+
+# Placement
+set place_density 0.55
