@@ -38,7 +38,7 @@ Ports
    * - ``presetn``
      - in
      - 1
-     - async
+     - pclk
      - north
      - APB reset, active low
    * - ``eq_valid``
@@ -384,8 +384,10 @@ Where requests meet
 Partition signals
 -----------------
 
-Every signal between partitions leaves a register and enters a register. The
-edges are counted after the issue edge of the beat that the signal belongs to
+Every signal between partitions leaves a register and enters a register, but
+for ``core_rst``, which the exchange also uses to close its decoder-side ports
+directly, so that they fall at the same edge as ``eq_ready``. The edges are
+counted after the issue edge of the beat that the signal belongs to
 (see Pipeline and latency in the specification). The exchange takes the core
 reset as ``core_rst``, active high and synchronous, from a register of the
 top. The lanes hold no state that needs a reset and have no reset port.

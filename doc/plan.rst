@@ -387,12 +387,14 @@ uncertainty 8 ps in both modes, with 5% OCV derates on cells and nets. The SRAM
 views are typical only, so their instances take a 10% derate, and bank and
 store paths are budgeted with 240 ps of access time.
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
-synchronized on both edges by a two-flop ``dmp_sync`` in its own domain, so
-every reset effect starts at a clock edge. ASAP7 has no scan flop with an
-asynchronous reset, and every register that needs a reset resets
-synchronously. In ``scan_mode`` the synchronizer is bypassed, so that the reset
-pin drives the reset net directly for test.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. ``rst_n`` is
+asynchronous and is synchronized on both edges by a two-flop ``dmp_sync``, so
+every core reset effect starts at a clock edge. In ``scan_mode`` the
+synchronizer is bypassed, so that the reset pin drives the reset net directly
+for test. ``presetn`` is synchronous to ``pclk``, as APB defines it, and resets
+the register file directly, so that an access in the first ``pclk`` cycle
+after it ends is served. ASAP7 has no scan flop with an asynchronous reset,
+and every register that needs a reset resets synchronously.
 
 At the edge after the core's synchronized reset asserts, ``eq_ready``,
 ``dec_apr_ready`` and ``dec_ext_valid`` go low, from registers. The logic
@@ -422,7 +424,7 @@ as it is. The feedthrough stages have no reset and keep carrying ``ft_in`` to
        handshakes as seen from ``pclk``
    * - ``presetn``
      - 50 ns (5 ``pclk`` cycles)
-     - synchronizers and both handshakes as seen from ``clk``
+     - both handshakes as seen from ``clk``
 
 Both clocks run during a reset.
 

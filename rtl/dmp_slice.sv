@@ -118,13 +118,8 @@ module dmp_slice
     .logic_rst (core_logic_rst)
   );
 
-  dmp_reset_sync u_apb_reset (
-    .clk       (pclk),
-    .rst_n     (presetn),
-    .scan_mode (scan_mode),
-    .port_rst  (),
-    .logic_rst (apb_rst)
-  );
+  // Take presetn as a synchronous reset, as APB defines it, so that an access in the first cycle after it ends is served
+  assign apb_rst = ~presetn;
 
   assign test_enable = scan_en | scan_mode;
 
