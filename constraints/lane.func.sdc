@@ -1,0 +1,43 @@
+# Lane constraints, functional mode
+
+set constraints [file dirname [info script]]
+
+# Clock
+set core_period 941
+source $constraints/core_clock.sdc
+
+# Scan enable and test mode stay low in mission mode, and the shift mode times the chains
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+source $constraints/environment.sdc
+
+# The sample store has a typical view only, so it takes a 10% derate each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Samples come straight from the slice's equalizer port, so they take its 425 ps
+# budget plus 75 ps for the port buffer and the wire to the east lane column
+set_input_delay {*}$core -max 500 [get_ports {in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {in_data[*]}]
+
+# Issue control and tables, from registers of the top. At 650 ps each side of
+# a partition crossing keeps 263 ps, and the top's wire gets 387 ps.
+set control [get_ports {ctl_valid ctl_pass ctl_addr[*] ctl_set tbl_scale0[*] tbl_scale1[*] tbl_prior0[*] tbl_prior1[*]}]
+set_input_delay {*}$core -max 650 $control
+set_input_delay {*}$core -min 0 $control
+
+# LLR buses, register to register with the exchange
+set_input_delay {*}$core -max 650 [get_ports {apr_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {apr_data[*]}]
+set_output_delay {*}$core -max 650 [get_ports {ext_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {ext_data[*]}]
+
+# Scan chains are idle in this mode and take the slice's 470 ps plus 55 ps of wire
+set_input_delay {*}$core -max 525 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 525 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

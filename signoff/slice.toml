@@ -1,0 +1,84 @@
+# Demapper slice, top level
+
+include = "signoff/slice.limits.toml"
+name = "slice-$revision"
+design = "designs/slice.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/slice/synth/synth.v"
+def = "build/slice/pnr/$revision/finish.def"
+gds = "build/slice/pnr/$revision/finish.gds"
+
+# Hardened partitions, with the physical flow's abstracts
+[[macro]]
+name = "dmp_lane"
+lef = "build/lane/pnr/abstract/lane.lef"
+gds = "build/lane/pnr/finish.gds"
+lib = { slow = "build/lane/pnr/abstract/lane_ss.lib", typical = "build/lane/pnr/abstract/lane_tt.lib", fast = "build/lane/pnr/abstract/lane_ff.lib" }
+
+[[macro]]
+name = "dmp_exchange"
+lef = "build/exchange/pnr/abstract/exchange.lef"
+gds = "build/exchange/pnr/finish.gds"
+lib = { slow = "build/exchange/pnr/abstract/exchange_ss.lib", typical = "build/exchange/pnr/abstract/exchange_tt.lib", fast = "build/exchange/pnr/abstract/exchange_ff.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the physical flow swaps the flops for scan flops and stitches the chains after global placement"
+
+# The core reset enters a two-flop synchronizer in mission mode; presetn is synchronous to pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is synchronized on both edges by a dmp_sync in the clk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer, so the pin drives the reset net directly"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request_q", "u_tables.cfg_ack", "u_tables.core_request", "u_status_cdc.request_q", "u_status_cdc.ack_q"]
+reason = "four-phase request and acknowledge flags, each into a two-flop dmp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_data", "u_status_cdc.held_q"]
+reason = "held data, loaded only while request and acknowledge are low and taken under the synchronized request"
+
+# Scan ports in mission mode, where only the last flop of each chain reaches its output
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
