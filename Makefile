@@ -1,0 +1,144 @@
+# Demapper slice build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+PYTHON := python3
+LEVELS := lane exchange slice
+BLOCKS := lane exchange
+
+include tools/tools.mk
+include tools/pnr.mk
+
+# Fields of a level's design description
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+bench_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' designs/slice.json $(1))
+
+# Rewrite a stamp when the content of its inputs or its command changes, so
+# that a new date alone never rebuilds a stage.
+# $(call stamp,STAMP,INPUT_FILES,COMMAND)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "make: inputs of $(1) changed"; fi
+endef
+
+help:
+	@echo "targets: synth-LEVEL equiv-LEVEL sim early early-LEVEL validate signoff signoff-LEVEL ci tool-versions clean"
+	@echo "levels: $(LEVELS)"
+
+# Synthesis
+
+# Timing views of the hardened blocks, read by the top's synthesis once they exist
+block_views = $(wildcard $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block)_ss.lib))
+
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	$$(call stamp,$$@,tools/synth.tcl designs/$(1).json $$(wildcard constraints/*.sdc) $$(call rtl_files,$(1)) $(if $(filter slice,$(1)),$$(block_views)),$$(SYNTH_RUN))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "synthesis of $(1)"
+	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/synth $$(call rtl_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	@test -s $$@
+	@cat $(BUILD)/$(1)/synth/cells.rpt
+
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+# Equivalence of a netlist to the RTL, by default the synthesized one
+EQ_NETLIST ?=
+
+equiv-%: synth-%
+	$(EQUIV_RUN) $* $(or $(EQ_NETLIST),$(BUILD)/$*/synth/synth.v) $(BUILD)/$*/synth/stages $(BUILD)/$*/equiv $(call rtl_files,$*)
+
+# Simulation of the slice's bench, one run for each plusargs entry
+SIM_DIR := $(BUILD)/sim
+SIM_FILES = $(call rtl_files,slice) $(wildcard tb/macros/*.sv) $(call bench_field,files)
+SIM_PERIOD_NS := 0.941
+
+# The kit models its clock gate in the RVT flavour only, so a run-time copy
+# renames it to the LVT cell that the RTL places
+KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(SIM_DIR)/kit_cells.v: $(KIT_SEQ_MODEL)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+sim: $(SIM_DIR)/kit_cells.v
+	@failed=0; runs=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
+	  echo "sim: $$args"; \
+	  status=0; \
+	  $(call sim_run,$(call bench_field,top),$(SIM_DIR)/kit_cells.v,$(SIM_FILES) $$args +period_ns=$(SIM_PERIOD_NS)) > $(SIM_DIR)/$$name.log 2>&1 || status=$$?; \
+	  last=$$(grep -v '^\s*$$' $(SIM_DIR)/$$name.log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	    echo "sim: $$name passed"; \
+	  else \
+	    echo "sim: $$name FAILED (exit $$status, last line: $$last)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < <($(PYTHON) -c 'import json; [print(args) for args in json.load(open("designs/slice.json"))["bench"]["plusargs"]]'); \
+	echo "sim: $$((runs - failed)) of $$runs runs passed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# Sign-off
+
+# What the early checks read: a placed layout where the physical flow names
+# one in EARLY_INPUT_<level>, else the synthesized netlist
+early_input = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth/synth.v)
+
+early: $(addprefix early-,$(LEVELS))
+
+early-%: synth-%
+	signoff run signoff/$*.toml --early $(call early_input,$*)
+
+validate:
+	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))); do signoff validate $$config; done
+
+# Whole runs, one at a time
+signoff:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || exit 1; done
+
+signoff-%:
+	signoff run signoff/$*.toml
+
+# Continuous integration
+
+# Steps of .ci/run. The physical flow's include gives place-lane,
+# PLACED_NETLIST_lane and floorplan-check.
+CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check
+
+ci-function:
+	signoff run signoff/slice.toml --only lock,design,bench
+
+ci-equiv-lane:
+	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }
+	$(MAKE) --no-print-directory equiv-lane EQ_NETLIST=$(PLACED_NETLIST_lane)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv) $(SIM_DIR)
+
+FORCE:
+
+.PHONY: help synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE
