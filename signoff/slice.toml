@@ -76,6 +76,12 @@ scheme = "qualified"
 from = ["u_cfg_cdc.cfg_data", "u_status_cdc.held_q"]
 reason = "held data, loaded only while request and acknowledge are low and taken under the synchronized request"
 
+# The APB reset is synchronous to pclk and takes the APB budget
+[[timing.port]]
+name = ["presetn"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
 # Scan ports in mission mode, where only the last flop of each chain reaches its output
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
