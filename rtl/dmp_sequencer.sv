@@ -73,6 +73,8 @@ module dmp_sequencer
   logic                        start_q;
   logic                        last_q;
   logic                        decision_q;
+  logic                        candidate_q;
+  logic                        final_beat_q;
 
   logic                        accept;
   logic                        first_issue;
@@ -96,7 +98,7 @@ module dmp_sequencer
   assign accept = eq_valid & eq_ready;
   assign slot_start = accept & eq_sof & ~started_q;
   assign first_issue = accept & (started_q | eq_sof);
-  assign last_beat = accept & (&first_beat_q);
+  assign last_beat = accept & final_beat_q;
 
   // Feedback slot timing
   assign feedback_issue = state_q == FEEDBACK_RUN;
@@ -116,7 +118,7 @@ module dmp_sequencer
 
   // Start the feedback slot from a registered half_ok only
   assign start_feedback = (state_q == FEEDBACK_WAIT && half_ok[next_half_q])
-                        || (last_beat && candidate_exists && half_ok[next_half_q]);
+                        || (last_beat && candidate_q && half_ok[next_half_q]);
 
   // A first-pass start makes a priori frames of the same number stale
   assign stale[0] = start_q & (half_frame[0] == frame_q);
@@ -135,7 +137,7 @@ module dmp_sequencer
       case (state_q)
         FIRST_PASS: begin
           if (last_beat) begin
-            if (!candidate_exists) begin
+            if (!candidate_q) begin
               state_q <= FEEDBACK_IDLE;
             end else if (half_ok[next_half_q]) begin
               state_q <= FEEDBACK_RUN;
@@ -191,6 +193,20 @@ module dmp_sequencer
     end
   end
 
+  // Register the last-beat flag and the candidate, so that eq_valid only
+  // meets a few gates on its way to the sequencer's registers. The candidate
+  // is one edge old at the decision, and the half and slot held for the
+  // feedback slot come from the same edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_beat_q <= 1'b0;
+      candidate_q <= 1'b0;
+    end else begin
+      final_beat_q <= first_issue ? (first_beat_q == BEAT_INDEX_WIDTH'(FRAME_BEATS - 2)) : (&first_beat_q);
+      candidate_q <= candidate_exists;
+    end
+  end
+
   // Apply the bookkeeping of a slot start or end one edge later, to keep
   // the port paths short. Nothing reads it earlier than that edge.
   always_ff @(posedge clk) begin
@@ -201,7 +217,7 @@ module dmp_sequencer
     end else begin
       start_q <= slot_start;
       last_q <= last_beat;
-      decision_q <= last_beat & candidate_exists;
+      decision_q <= last_beat & candidate_q;
     end
   end
 
