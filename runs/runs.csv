@@ -1,0 +1,6 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,record
+001,lane,synthesis,c7528ad,-48.2,-962,,,,,7523,001-metric-width.rst
+002,lane,placement,trial flow,+82.0,0,-9.9,0.099,,31.5,7859,002-trial-placement.rst
+002,exchange,placement,trial flow,+107.4,0,-14.5,0.099,,47.2,12419,002-trial-placement.rst
+002,slice,placement,trial flow,-54.0,,,0.089,,68.8,3956,002-trial-placement.rst
+003,slice,placement,sequencer registered,-23.2,-23.2,-6.8,0.089,,68.8,3952,003-sequencer-paths.rst
