@@ -84,7 +84,7 @@ First review
      - minor
      - Two table sets with a tag per stored frame; a further change waits
        until no stored frame uses the older set.
-     - Testbench run ``tables``: the prior changes between a frame's two
+     - Testbench run ``prior_change``: the prior changes between a frame's two
        passes, both checked with the frame's own set.
    * - R8
      - The a priori read must lead the store read by the difference of their
@@ -161,6 +161,6 @@ Second review
      - serious
      - The held data registers have no reset and load only while request and
        acknowledge are both idle.
-     - Testbench run ``resets``: APB and core resets in each cycle of a
+     - Testbench run ``reset_sweep``: APB and core resets in each cycle of a
        transfer; the core's tables are then the old or the new set, never a
        mix.

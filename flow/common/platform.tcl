@@ -27,3 +27,6 @@ set hold_buffer BUFx2_ASAP7_75t_L
 
 # Cells kept out of synthesis results and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Fillers for every gap left in the rows, two sites and one
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

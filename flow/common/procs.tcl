@@ -1,6 +1,6 @@
 # Shared flow procedures
 
-set stage_order {floorplan pdn scan place cts route finish}
+set stage_order {floorplan pdn scan place cts route eco finish}
 
 proc log_step {text} {
   puts "\[flow\] [clock format [clock seconds] -format %H:%M:%S] $text"
@@ -102,6 +102,31 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   set worst [sta::worst_slack_cmd max]
   log_step "$stage worst setup slack [format %.1f [expr {$worst * 1e12}]] ps"
+  log_step "$stage figures: [stage_figures]"
+}
+
+# One line of figures: setup WNS and TNS at SS, worst hold at FF, cells and utilization
+proc stage_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    if {![$master isBlock]} {
+      incr cells
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  set core_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  return [format "wns %.1f ps, tns %.1f ps, worst hold %.1f ps, cells %d, utilization %.1f%%" \
+    [expr {min($wns, 0.0) * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] $cells [expr {100.0 * $area / $core_um2}]]
 }
 
 # Edge of a macro instance that holds its signal pins: left, right, bottom or top

@@ -14,7 +14,13 @@ if {$previous eq ""} {
 } else {
   read_db $out_dir/$previous.odb
 }
+
+# Behind the tree, the budgets count from the tree's mean arrival
+set ::clock_tree_built [expr {[lsearch -exact $stage_order $previous] >= [lsearch -exact $stage_order cts]}]
 read_sdc $::env(PNR_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 if {[info exists extra_layer_rc]} {
   foreach {layer resistance} $extra_layer_rc {

@@ -68,3 +68,16 @@ set first_stage_pattern *first_stage*
 
 # Placement
 set place_density 0.55
+
+# Clock tree: estimates on M5, a BUFx12f root, buffers only so that every leaf keeps the clock's sense
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+
+# Repair margins in ps
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set layer_adjustment 0.25
