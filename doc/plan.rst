@@ -348,6 +348,53 @@ no idle cycle. The register at each partition boundary costs one of the three
 spare cycles of the original twelve-cycle budget, and the split of the metric
 sum over two stages a second.
 
+Partition budgets
+-----------------
+
+The usable period is 941 ps less 28 ps of setup uncertainty, 913 ps. Budgets
+count from the mean clock arrival at the registers, and every minimum delay
+is 0. Where a partition's output delay is ``O`` and the receiving partition's
+input delay is ``I``, the two keep ``913 - O`` and ``913 - I`` for their own
+paths, and the top's wire between them gets ``O + I - 913``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay
+     - Derivation
+   * - lane LLR buses, in and out; top to lane control and tables
+     - 650 ps
+     - each partition keeps 263 ps (clock to output, a buffer, setup), and
+       the top's wire gets 387 ps, enough for about 300 um
+   * - lane ``in_data``
+     - 500 ps
+     - the slice's 425 ps for the equalizer and 75 ps for the port buffer and
+       the wire across the west lane column on M6
+   * - exchange ``dec_*``
+     - 425 ps
+     - the slice's 375 ps and 50 ps, since the exchange lies against the east
+       edge
+   * - exchange inputs from the top (``core_rst``, ``wr_*``, ``rd_*``,
+       ``apr_drop``)
+     - 300 ps
+     - the top's registers lie beside the exchange
+   * - exchange outputs to the top (``half_ok``, ``apr_*``)
+     - 500 ps
+     - the same short wire
+   * - scan ports in ``func``
+     - 470 ps at the slice, 525 ps in the partitions
+     - idle in this mode; half a period at the slice and 55 ps of wire
+   * - every port in ``shift``
+     - 4 ns
+     - the specification's scan budget at 10 ns
+
+The two clocks cross only through the configuration and status handshakes,
+which are bounded by one core period with ``set_max_delay
+-ignore_clock_latency`` and carry no hold check, and ``rst_n`` is bounded the
+same way into its synchronizer (4 ns in ``shift``, where it drives the reset
+net directly).
+
 Table sets
 ----------
 
