@@ -12,6 +12,8 @@ BLOCKS := lane exchange
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/checks_tools.mk
+include checks.mk
 
 # Fields of a level's design description
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -114,7 +116,8 @@ signoff-%:
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
-CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check
+CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
+  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad
 
 ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench

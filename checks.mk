@@ -1,0 +1,264 @@
+# Project checks beside the sign-off, included by the Makefile
+
+include tools/checks_tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR := $(BUILD)/work_checks
+CHECK_CASES := tests/cases/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_THREADS ?= 4
+OPEN_STA ?= sta
+OPEN_ROAD ?= openroad
+
+# Sign-off run names. A level is checked on the final layout of its whole
+# sign-off run, else on the physical flow's finished one, else on the placed one.
+SLICE_REVISION ?= base
+SIGNOFF_NAME_lane := lane
+SIGNOFF_NAME_exchange := exchange
+SIGNOFF_NAME_slice := slice-$(SLICE_REVISION)
+final_netlist = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/layout/final.v
+final_def = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/layout/final.def
+finish_dir = $(BUILD)/$(1)/pnr$(if $(filter slice,$(1)),/$(SLICE_REVISION))
+check_netlist = $(firstword $(wildcard $(call final_netlist,$(1)) $(call finish_dir,$(1))/finish.v) $(BUILD)/$(1)/pnr/place.v)
+check_def = $(firstword $(wildcard $(call final_def,$(1)) $(call finish_dir,$(1))/finish.def) $(BUILD)/$(1)/pnr/place.def)
+TOP_lane := dmp_lane
+TOP_exchange := dmp_exchange
+TOP_slice := dmp_slice
+
+# Cell models
+
+# The kit models its cells in the RVT flavour only, so run-time copies rename
+# them to the LVT and SLVT cells that the netlists place
+KIT_STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_FILES := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+CHECK_CELLS_DIR := $(CHECKS_DIR)/cells
+CHECK_CELLS := $(addprefix $(CHECK_CELLS_DIR)/L_,$(KIT_CELL_FILES)) $(addprefix $(CHECK_CELLS_DIR)/SL_,$(KIT_CELL_FILES))
+MACRO_MODELS := tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv
+
+$(CHECK_CELLS_DIR)/L_%.v: $(KIT_STDCELL)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECK_CELLS_DIR)/SL_%.v: $(KIT_STDCELL)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Scan shift
+
+scan_report = $(BUILD)/$(1)/pnr/reports/scan_chains.txt
+SCAN_CLOCKS_lane := --clock clk
+SCAN_CLOCKS_exchange := --clock clk
+SCAN_CLOCKS_slice := --clock clk --clock pclk
+SCAN_HIGH := --high rst_n --high presetn
+SCAN_BLOCKS_lane :=
+SCAN_BLOCKS_exchange :=
+SCAN_BLOCKS_slice := \
+  --block u_lane_xi:$(call scan_report,lane):0 --block u_lane_xq:$(call scan_report,lane):4 \
+  --block u_lane_yi:$(call scan_report,lane):8 --block u_lane_yq:$(call scan_report,lane):12 \
+  --block u_exchange:$(call scan_report,exchange):16 \
+  --extra $(call check_netlist,lane) --extra $(call check_netlist,exchange)
+
+# $(call scan_shift,LEVEL,NETLIST,WORK_DIR)
+scan_shift = $(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py check --level $(1) --top $(TOP_$(1)) --netlist $(2) \
+  --chains $(call scan_report,$(1)) $(SCAN_BLOCKS_$(1)) $(SCAN_CLOCKS_$(1)) $(SCAN_HIGH) --work $(3) \
+  --sim "$(call gate_sim_run,scan_shift_tb,$(CHECK_CELLS) $(MACRO_MODELS),)"
+
+define scan_rules
+check-scan-$(1): $(CHECK_CELLS)
+	$$(call scan_shift,$(1),$$(call check_netlist,$(1)),$(CHECKS_DIR)/scan/$(1))
+
+.PHONY: check-scan-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+# The check must fail on a lane netlist with one chain cut, as the case file gives
+SCAN_BAD_CASE := $(CHECK_CASES)/scan_chain_cut.txt
+SCAN_BAD_CHAIN = $(shell sed -n 's/^chain *//p' $(SCAN_BAD_CASE))
+
+check-scan-bad: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_DIR)/scan/bad
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py cut --netlist $(call check_netlist,lane) --chains $(call scan_report,lane) \
+	  --chain '$(SCAN_BAD_CHAIN)' --out $(CHECKS_DIR)/scan/bad/lane_cut.v
+	$(call expect_failure,$@,$(call scan_shift,lane,$(CHECKS_DIR)/scan/bad/lane_cut.v,$(CHECKS_DIR)/scan/bad),$(CHECKS_DIR)/scan/bad/check.log,FAIL chain $(subst [,\[,$(subst ],\],$(SCAN_BAD_CHAIN))) )
+
+.PHONY: check-scan check-scan-bad
+
+# Simulations of the RTL
+
+# $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
+patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
+
+CHECK_NAMES := scan|reset|vt|layout|latency|timing
+RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
+
+# $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@if $(2) > $(3) 2>&1; then \
+	  cat $(3); echo "$(1): the bad input passed"; exit 1; \
+	fi; \
+	grep -E '^ *($(CHECK_NAMES)): ' $(3) || true; \
+	if grep -qE '$(4)' $(3); then \
+	  echo "$(1): the bad input failed, as it must"; \
+	else \
+	  echo "$(1): the check failed, but without the expected fault"; exit 1; \
+	fi
+endef
+
+# Four-state reset
+
+# $(call reset_x,RTL_FILES,WORK_DIR)
+reset_x = $(PYTHON) $(CHECK_SCRIPTS)/sim_check.py --name reset --work $(2) \
+  --sim "$(call sim_run,reset_x_tb,$(RTL_MODELS),)" $(addprefix --file ,$(1) $(CHECK_SCRIPTS)/reset_x_tb.sv) \
+  --case core=+reset=core --case apb=+reset=apb --case both=+reset=both
+
+check-reset: $(RTL_MODELS)
+	$(call reset_x,$(call rtl_files,slice),$(CHECKS_DIR)/reset)
+
+RESET_BAD_CASE := $(CHECK_CASES)/reset_lost.patch
+
+check-reset-bad: $(RTL_MODELS)
+	$(call patched_rtl,$(RESET_BAD_CASE),$(CHECKS_DIR)/reset_bad)
+	$(call expect_failure,$@,$(call reset_x,$(addprefix $(CHECKS_DIR)/reset_bad/,$(call rtl_files,slice)),$(CHECKS_DIR)/reset_bad),$(CHECKS_DIR)/reset_bad/check.log,X or Z on)
+
+# Handshake to bank write latency, on the bench's sustained run
+
+LATENCY_TEST := +test=workload +period_ns=0.941
+
+# $(call latency,RTL_FILES,WORK_DIR)
+latency = $(PYTHON) $(CHECK_SCRIPTS)/sim_check.py --name latency --work $(2) \
+  --sim "$(call sim_run,latency_tb,$(RTL_MODELS),)" \
+  $(addprefix --file ,$(1) $(call bench_field,files) $(CHECK_SCRIPTS)/latency_tb.sv) --case workload='$(LATENCY_TEST)'
+
+check-latency: $(RTL_MODELS)
+	$(call latency,$(call rtl_files,slice),$(CHECKS_DIR)/latency)
+
+LATENCY_BAD_CASE := $(CHECK_CASES)/latency_extra_stages.patch
+
+check-latency-bad: $(RTL_MODELS)
+	$(call patched_rtl,$(LATENCY_BAD_CASE),$(CHECKS_DIR)/latency_bad)
+	$(call expect_failure,$@,$(call latency,$(addprefix $(CHECKS_DIR)/latency_bad/,$(call rtl_files,slice)),$(CHECKS_DIR)/latency_bad),$(CHECKS_DIR)/latency_bad/check.log,latency: FAIL .* written 1[6-9] cycles after)
+
+.PHONY: check-reset check-reset-bad check-latency check-latency-bad
+
+# $(call tool_check,NAME,COMMAND,LOG): run an open tool's check script, showing its output as it
+# runs, and pass only on exit 0 with a PASS verdict as its last verdict line
+define tool_check
+	@mkdir -p $(dir $(3))
+	@status=0; $(2) 2>&1 | tee $(3) || status=$$?; \
+	last=$$(grep -E '^$(1): (PASS|FAIL)' $(3) | tail -1 || true); \
+	if [ $$status -ne 0 ] || [ "$${last#$(1): PASS}" = "$$last" ]; then \
+	  echo "$(1): FAIL, exit $$status, last verdict '$$last', log in $(3)"; exit 1; \
+	fi
+endef
+
+# Utilization, channels and routing layers
+
+LAYOUT_UTILIZATION_lane := 52
+LAYOUT_UTILIZATION_exchange := 46
+LAYOUT_TOP_LAYER_lane := M5
+LAYOUT_TOP_LAYER_exchange := M6
+LAYOUT_TOP_LAYER_slice := M7
+LAYOUT_CHANNEL_slice := 12
+
+# $(call layout_check,LEVEL,DEF)
+layout_check = LAYOUT_LEVEL=$(1) LAYOUT_DEF=$(2) LAYOUT_LEFS="$(call level_lefs,$(1))" \
+  LAYOUT_TOP_LAYER=$(LAYOUT_TOP_LAYER_$(1)) LAYOUT_UTILIZATION=$(LAYOUT_UTILIZATION_$(1)) \
+  LAYOUT_CHANNEL=$(LAYOUT_CHANNEL_$(1)) $(OPEN_ROAD) -no_init -threads $(CHECK_THREADS) -exit $(CHECK_SCRIPTS)/layout_check.tcl
+
+define layout_rules
+check-layout-$(1):
+	@echo "layout: $(1) from $$(call check_def,$(1))$$(if $$(filter %/place.def,$$(call check_def,$(1))), (the placed layout, since no final one exists yet))"
+	$$(call tool_check,layout,$$(call layout_check,$(1),$$(call check_def,$(1))),$(CHECKS_DIR)/layout/$(1).log)
+
+.PHONY: check-layout-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+check-layout: $(addprefix check-layout-,$(LEVELS))
+
+# Both bad layouts must fail: a crowded lane with a wire above M5, and a top with a wide channel and a wire on M8
+check-layout-bad:
+	$(call expect_failure,$@,$(call layout_check,lane,$(CHECK_CASES)/lane_crowded.def),$(CHECKS_DIR)/layout_bad/lane.log,FAIL utilization .* over the limit)
+	@grep -q 'FAIL .* reach above M5' $(CHECKS_DIR)/layout_bad/lane.log || { echo "$@: no layer fault found in the crowded lane"; exit 1; }
+	$(call expect_failure,$@,$(call layout_check,slice,$(CHECK_CASES)/slice_wide_channel.def),$(CHECKS_DIR)/layout_bad/slice.log,FAIL channel .* over the limit)
+	@grep -q 'FAIL .* reach above M7' $(CHECKS_DIR)/layout_bad/slice.log || { echo "$@: no layer fault found in the wide-channel top"; exit 1; }
+
+.PHONY: check-layout check-layout-bad
+
+# Threshold flavour mix
+
+VT_LIMIT := 35
+VT_BLOCKS := --block fakeram7_256x32 --block fakeregfile_128x64 --block dmp_lane --block dmp_exchange
+
+check-vt:
+	$(PYTHON) $(CHECK_SCRIPTS)/vt_mix.py --netlist 'lane*4=$(call check_netlist,lane)' \
+	  --netlist exchange=$(call check_netlist,exchange) --netlist slice=$(call check_netlist,slice) $(VT_BLOCKS) --limit $(VT_LIMIT)
+
+check-vt-bad:
+	$(call expect_failure,$@,$(PYTHON) $(CHECK_SCRIPTS)/vt_mix.py --netlist lane=$(CHECK_CASES)/vt_heavy.v --limit $(VT_LIMIT),$(CHECKS_DIR)/vt_bad/check.log,FAIL lane: SLVT .* over the limit)
+
+.PHONY: check-vt check-vt-bad
+
+# Flat timing across the hierarchy, on the sign-off runs' final netlists and parasitics
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+flat_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeregfile_128x64.lib
+signoff_spef = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/parasitics/$(2).spef
+FLAT_NETLISTS = $(foreach level,lane exchange slice,$(call final_netlist,$(level)))
+flat_block_spefs = $(foreach lane,xi xq yi yq,u_lane_$(lane) $(call signoff_spef,lane,$(1))) u_exchange $(call signoff_spef,exchange,$(1))
+
+# $(call flat_timing,MODE,CORNER,TOP,NETLISTS,SDC,TOP_SPEF,BLOCK_SPEFS)
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(3) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_NETLISTS="$(4)" \
+  FLAT_SDC="$(5)" FLAT_SPEF_TOP="$(6)" FLAT_SPEF_BLOCKS="$(7)" $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/flat_timing.tcl
+
+check-flat-timing:
+	@missing=0; for netlist in $(FLAT_NETLISTS); do \
+	  if [ ! -s $$netlist ]; then echo "timing: FAIL no routed netlist $$netlist, run the level's whole sign-off first"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "timing: FAIL flat timing could not run"; exit 1; fi
+	@mkdir -p $(CHECKS_DIR)/flat
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  echo "timing: $(mode) at $(corner)"; \
+	  status=0; $(call flat_timing,$(mode),$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.$(mode).sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner))) \
+	    > $(CHECKS_DIR)/flat/$(mode)_$(corner).log 2>&1 || status=$$?; \
+	  grep '^timing: ' $(CHECKS_DIR)/flat/$(mode)_$(corner).log || true; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS_DIR)/flat/$(mode)_$(corner).log | grep -q '^timing: PASS'; then failed=$$((failed + 1)); fi;)) \
+	if [ $$failed -ne 0 ]; then echo "timing: FAIL flat timing, $$failed of 4 sessions failed, logs in $(CHECKS_DIR)/flat"; exit 1; fi; \
+	echo "timing: PASS flat timing, setup and hold in both modes at SS and FF"
+
+# The check must fail on a pair of small blocks whose clock is far too fast
+FLAT_BAD_DIR := $(CHECK_CASES)
+check-flat-timing-bad:
+	$(call expect_failure,$@,$(call flat_timing,func,SS,flat_pair,$(FLAT_BAD_DIR)/flat_pair.v,$(FLAT_BAD_DIR)/flat_pair_fast.sdc,$(FLAT_BAD_DIR)/flat_pair.spef,u_first $(FLAT_BAD_DIR)/flat_block.spef u_second $(FLAT_BAD_DIR)/flat_block.spef),$(CHECKS_DIR)/flat_bad/check.log,timing: FAIL func SS: worst setup slack -)
+
+.PHONY: check-flat-timing check-flat-timing-bad
+
+# All checks, and the bad inputs that each must fail on
+
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing
+CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad
+
+checks:
+	@passed=0; failed=0; \
+	for target in $(CHECKS) $(CHECKS_BAD); do \
+	  echo "checks: $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    passed=$$((passed + 1)); echo "checks: $$target passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "checks: $$target FAILED"; \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: checks
