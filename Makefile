@@ -120,7 +120,7 @@ CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad
 
 ci-function:
-	signoff run signoff/slice.toml --only lock,design,bench
+	signoff run signoff/slice.toml --only lock,design,bench,mutants
 
 ci-equiv-lane:
 	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }

@@ -53,7 +53,7 @@ under /var/cache, or let make create it as a plain folder.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design and bench checks, the lane through placement, equivalence of the placed lane to the RTL, the early sign-off of every level and the floorplan check |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench and mutant checks, the lane through placement, equivalence of the placed lane to the RTL, the early sign-off of every level, the floorplan check and the project's own Vt, scan, reset and latency checks, each with its bad input |
 | `make synth-LEVEL` | synthesis of `lane`, `exchange` or `slice` |
 | `make place` | floorplan, power grid, scan and placement of every level |
 | `make sim` | the testbench in the simulator, one run for each entry of `designs/slice.json` |
