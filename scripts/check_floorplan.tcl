@@ -43,13 +43,16 @@ if {$die_ok} {
   fail "die $die_um, settings give $die_area"
 }
 
-# Utilization of cells, taps and macros over the core
+# Utilization of cells, taps and macros over the core, fillers left out
 lassign $core_area core_x0 core_y0 core_x1 core_y1
 set core_um2 [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set cell_um2 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_um2 [expr {$cell_um2 + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {![$inst isPlaced]} {
     incr unplaced
@@ -98,10 +101,10 @@ if {$overlaps == 0} {
 
 # Macro orientation and the edge that holds their pins
 foreach rule $macro_rules {
-  lassign $rule master orient pin_edge
+  lassign $rule master pattern orient pin_edge
   set found 0
   foreach inst $hard {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} {
       continue
     }
     incr found
@@ -113,7 +116,7 @@ foreach rule $macro_rules {
     }
   }
   if {$found == 0} {
-    fail "no $master placed"
+    fail "no $master placed as $pattern"
   }
 }
 
@@ -186,7 +189,7 @@ proc inside {inst box} {
     && [um [$cell yMin]] >= $y0 - 0.001 && [um [$cell yMax]] <= $y1 + 0.001}]
 }
 if {[info exists partitions]} {
-  foreach {region patterns} [list $lane_channel $channel_registers $north_east_region $north_east_cells] {
+  foreach {region patterns} [list $lane_channel $channel_registers $sequencer_region $sequencer_cells $north_east_region $north_east_cells] {
     set count 0
     set outside 0
     foreach inst [$block getInsts] {
@@ -209,7 +212,7 @@ if {[info exists partitions]} {
   set in_band 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP} || [$master isBlock]} {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP CORE_SPACER} || [$master isBlock]} {
       continue
     }
     if {[um [[$inst getBBox] yMin]] < $south_band_top - 0.001} {
@@ -300,8 +303,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach shape [odb::getWireShapes $wire] {
-    if {![$shape isVia] && [dict get $layer_index [[$shape getTechLayer] getName]] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       incr wire_faults
     }
   }

@@ -1,4 +1,4 @@
-# Abstract views of a placed partition
+# Abstract views of a finished partition
 #
 # Each corner's timing view is written in a session that has loaded that
 # corner alone, and the LEF in a session of its own.
@@ -6,19 +6,24 @@
 source [file dirname [info script]]/setup.tcl
 
 set view $::env(PNR_VIEW)
-read_db $out_dir/place.odb
+read_db $out_dir/finish.odb
+
+# Time the extracted wires
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/abstract_$view.spef
+read_spef $out_dir/abstract_$view.spef
 
 # Read the constraints without their port drivers. A driving cell on the clock
 # port would be counted into every arc of the timing model, which the top then
 # reads as a shorter hold time.
 rename set_driving_cell set_driving_cell_from_sdc
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
 rename set_driving_cell ""
 rename set_driving_cell_from_sdc set_driving_cell
-
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 file mkdir [file dirname [block_view $level lef]]
 if {$view eq "lef"} {

@@ -24,9 +24,10 @@ proc corner_libs {corner} {
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Cells kept out of synthesis results and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
-# Fillers for every gap left in the rows, two sites and one
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers for every gap left in the rows, two sites and one, in each flavour
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

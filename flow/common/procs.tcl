@@ -55,6 +55,158 @@ proc place_macro_row {insts x y dx dy orient} {
   }
 }
 
+# Supply pins of a placed instance on one layer, as {net x0 y0 x1 y1} in DBU
+proc supply_pin_boxes {inst layer} {
+  set boxes {}
+  set transform [$inst getTransform]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend boxes [list [$mterm getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Place a macro on the horizontal tracks of its pin layer, and shift it east
+# by the least amount that puts its signal pins on the vertical tracks above
+# them and, where its supply pins stand upright, each under a strap of its
+# own net. Straps: {net offset} pairs, all at one pitch,
+# in microns. The power grid centres a strap on its offset from the core's
+# west edge.
+proc place_macro_on_grid {inst x y orient track_layer pin_layer straps strap_pitch} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $track_layer]] getGridX]
+  set track_offset [lindex $tracks 0]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set pin_box [$iterm getBBox]
+      break
+    }
+  }
+  set pin_center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set first_shift [expr {(($track_offset - $pin_center) % $track_pitch + $track_pitch) % $track_pitch}]
+
+  # Move it up or down onto the pin layer's own tracks, staying inside the core
+  set rows [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridY]
+  set row_pitch [expr {[lindex $rows 1] - [lindex $rows 0]}]
+  set pin_middle [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set rise [expr {(([lindex $rows 0] - $pin_middle) % $row_pitch + $row_pitch) % $row_pitch}]
+  if {[[$inst getBBox] yMax] + $rise > [[$block getCoreArea] yMax]} {
+    set rise [expr {$rise - $row_pitch}]
+  }
+  set y [expr {$y + double($rise) / $units}]
+
+  set core_x0 [[$block getCoreArea] xMin]
+  set pitch [expr {round($strap_pitch * $units)}]
+  set tolerance [expr {round(0.028 * $units)}]
+  set stripes [supply_pin_boxes $inst $pin_layer]
+
+  # An upright macro's pins are reached along their own layer: leave it where it is
+  set upright_stripes 0
+  foreach stripe $stripes {
+    lassign $stripe net x0 y0 x1 y1
+    if {$y1 - $y0 > $x1 - $x0} {
+      incr upright_stripes
+    }
+  }
+  if {$upright_stripes == 0} {
+    set first_shift 0
+  }
+  for {set shift $first_shift} {$shift < $first_shift + $pitch} {incr shift $track_pitch} {
+    set covered [dict create]
+    set upright 0
+    foreach stripe $stripes {
+      lassign $stripe net x0 y0 x1 y1
+      if {$y1 - $y0 <= $x1 - $x0} {
+        continue
+      }
+      set upright 1
+      set center [expr {($x0 + $x1) / 2 + $shift}]
+      set strap_center [expr {$core_x0 + round([dict get $straps $net] * $units)}]
+      set offset [expr {(($center - $strap_center) % $pitch + $pitch) % $pitch}]
+      if {min($offset, $pitch - $offset) <= $tolerance} {
+        dict incr covered $net
+      }
+    }
+    if {!$upright || [dict size $covered] == [dict size $straps]} {
+      $inst setLocation [expr {round($x * $units) + $shift}] [expr {round($y * $units)}]
+      $inst setPlacementStatus FIRM
+      log_step [format "macro %s %s at %.3f %.3f %s, shifted %.3f um onto tracks and straps" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$x + double($shift) / $units}] $y $orient [expr {double($shift) / $units}]]
+      return
+    }
+  }
+  error "no shift puts [$inst getName] on the tracks and straps"
+}
+
+# Put a buffer between each port and the gates, flops or blocks on its net,
+# so that every port meets buffers alone
+proc buffer_logic_ports {master skip} {
+  set block [ord::get_db_block]
+  if {![info exists ::port_buffer_index]} {
+    set ::port_buffer_index 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^port_buffer_(\d+)$} [$inst getName] -> index] && $index > $::port_buffer_index} {
+        set ::port_buffer_index $index
+      }
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster $master]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $skip} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {[$cell isBlock] || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$cell getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    # The port keeps its net, whose name other tools tie to the port, and
+    # the pins inside move to a net of their own
+    set name port_buffer_[incr ::port_buffer_index]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set inner_net [odb::dbNet_create $block ${name}_net]
+    set pins [$net getITerms]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  log_step "ports: $count buffers between ports and logic"
+}
+
 # Ports whose names match any of the patterns
 proc match_ports {patterns} {
   set names {}

@@ -228,10 +228,19 @@ proc stitch_scan_chains {chains first_stage_pattern report} {
           [$inst findITerm QN] connect $net
         }
       }
+      # Drive the scan output through a buffer of its own, since the last
+      # flop's output also feeds logic
       set out_bterm [$block findBTerm $scan_out]
       set old_net [$out_bterm getNet]
       $out_bterm disconnect
-      $out_bterm connect $net
+      set buffer_name scan_out_buffer_[regsub -all {\D} $scan_out ""]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] $buffer_name]
+      set port_net [odb::dbNet_create $block ${buffer_name}_out]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $out_bterm connect $port_net
+      $buffer setLocation {*}[[lindex $members end] getLocation]
+      $buffer setPlacementStatus PLACED
       if {$old_net ne "NULL"} {
         remove_dangling_drivers $old_net
       }

@@ -4,20 +4,21 @@ set top_module dmp_exchange
 set level_macros {fakeregfile_128x64}
 set level_blocks {}
 
-# Floorplan
-set die_area {0 0 126.144 92.88}
-set core_area {1.08 1.08 125.064 91.8}
+# Floorplan, sized for 46% at the finish
+set die_area {0 0 152.928 88.56}
+set core_area {1.08 1.08 151.848 87.48}
 set macro_halo 2.0
-set utilization_limit 65
+set utilization_limit 46
 
-# Banks in two rows, interleaver north and de-interleaver south, pins facing west
-set bank_first_x 27.0
-set bank_pitch 24.3
+# Banks upright in two rows, interleaver on the north edge and de-interleaver
+# on the south edge, pins facing west into a channel of their own
+set bank_first_x 24.546
+set bank_pitch 31.826
 set interleaver_pattern u_interleave.*
 set deinterleaver_pattern u_deinterleave.*
 set hold_buffer_band 3.0
 set macro_rules {
-  {fakeregfile_128x64 R0 left}
+  {fakeregfile_128x64 * R0 left}
 }
 
 # Routing and pins
@@ -28,16 +29,17 @@ set pin_ver_layers {M5}
 
 # Pins by side: edge, stretch in um, port patterns
 set pin_groups {
-  {left   4  89 {lane_ext_data* lane_apr_data*}}
-  {right  4  89 {dec_*}}
-  {top    4 122 {clk core_rst wr_* rd_* apr_* half_ok*}}
-  {bottom 4  24 {scan_*}}
+  {left    4 84 {lane_ext_data* lane_apr_data*}}
+  {right   4 84 {dec_*}}
+  {top     4 148 {clk core_rst wr_* rd_* apr_* half_ok*}}
+  {bottom  4 22 {scan_*}}
 }
 
 # Power grid
 set supply_pin_layer M6
 set m5_strap_pitch 2.976
 set m6_strap_pitch 4.32
+set straps {VSS 1.5 VDD 1.692}
 
 # Scan chains, one entry per chain: clock port, scan input, scan output
 set scan_chains {
@@ -59,7 +61,15 @@ set clock_cluster_size 24
 
 # Repair margins in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
+
+# On extracted wires the repair needs less in hand
+set eco_setup_margin 5
+set eco_hold_margin 2
+
+# Scan paths from flop to flop need a hold buffer nearly each, so hold repair
+# may add up to half the cell count
+set hold_buffer_percent 50
 
 # Routing
 set layer_adjustment 0.25

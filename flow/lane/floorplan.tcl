@@ -4,12 +4,15 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# Place the sample store along the south edge, pins facing north
-set srams [find_instances fakeram7_256x32]
-if {[llength $srams] != 2} {
-  error "expected 2 fakeram7_256x32, found [llength $srams]"
+# Place the sample store at the south end of the west and east edges, pins facing the logic
+foreach {name orient edge} $srams {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "SRAM $name not found"
+  }
+  set x [expr {$edge eq "west" ? [lindex $core_area 0] : [lindex $core_area 2] - 8.36 - 0.048}]
+  place_macro_on_grid $inst $x [lindex $core_area 1] $orient M5 M4 $straps $strap_pitch
 }
-place_macro_row $srams [lindex $core_area 0] [lindex $core_area 1] $sram_pitch 0 R270
 
 # Cut rows and insert taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \

@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.264 -pitch $strap_pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Turned SRAMs bring their M4 supply pins upright: the M5 straps are offset to lie on them
+# The SRAMs take the M5 straps on their M4 supply pins
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_connect -grid sram -layers {M4 M5}
 

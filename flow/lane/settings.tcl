@@ -4,17 +4,23 @@ set top_module dmp_lane
 set level_macros {fakeram7_256x32}
 set level_blocks {}
 
-# Floorplan
-set die_area {0 0 104.976 66.96}
-set core_area {1.08 1.08 103.896 65.88}
+# Floorplan, sized for 52% at the finish
+set die_area {0 0 76.896 60.48}
+set core_area {1.08 1.08 75.816 59.4}
 set macro_halo 2.0
-set utilization_limit 65
+set utilization_limit 52
 
-# SRAMs along the south edge, a whole number of supply pin periods apart
-set sram_pitch 42.24
+# The SRAMs stand upright at the south end of the west and east edges, pins
+# facing the logic. Turned on their side, their pins lie on M4 beside their
+# own supply pins and could not be routed.
+set srams {
+  u_store.u_sram_lo MY west
+  u_store.u_sram_hi R0 east
+}
 set hold_buffer_band 3.0
 set macro_rules {
-  {fakeram7_256x32 R270 top}
+  {fakeram7_256x32 u_store.u_sram_lo MY right}
+  {fakeram7_256x32 u_store.u_sram_hi R0 left}
 }
 
 # Routing and pins
@@ -23,18 +29,20 @@ set max_routing_layer M5
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 
-# Pins by side: edge, stretch in um, port patterns
+# Pins by side: edge, stretch in um, port patterns. West and east pins stay
+# north of the SRAMs.
 set pin_groups {
-  {left   4  62 {in_data*}}
-  {right  4  62 {ext_data* apr_data*}}
-  {top    4 100 {clk ctl_* tbl_*}}
-  {bottom 88 102 {scan_*}}
+  {left   45.5 58.5 {in_data*}}
+  {right  45.5 58.5 {ext_data* apr_data*}}
+  {top     2.0 74.8 {clk ctl_* tbl_*}}
+  {bottom 12.0 64.8 {scan_*}}
 }
 
-# Power grid, straps on the SRAM supply pin period (0.768 um), four periods apart
+# Power grid, ground first, power 0.384 um east of it
 set supply_pin_layer M5
 set strap_pitch 3.072
 set strap_offset 0.756
+set straps {VSS 0.756 VDD 1.14}
 
 # Scan chains, one entry per chain: clock port, scan input, scan output
 set scan_chains {
@@ -56,7 +64,15 @@ set clock_cluster_size 24
 
 # Repair margins in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
+
+# On extracted wires the repair needs less in hand
+set eco_setup_margin 5
+set eco_hold_margin 2
+
+# Scan paths from flop to flop need a hold buffer nearly each, so hold repair
+# may add up to half the cell count
+set hold_buffer_percent 50
 
 # Routing
 set layer_adjustment 0.25

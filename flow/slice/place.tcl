@@ -2,7 +2,7 @@
 
 source $flow_dir/common/scan.tcl
 
-# Fence the feedthrough stages and the top's own logic
+# Fence the feedthrough stages, the sequencer and the top's own logic
 set block [ord::get_db_block]
 proc fence_cells {name box patterns} {
   set block [ord::get_db_block]
@@ -29,6 +29,7 @@ proc fence_cells {name box patterns} {
   log_step "fence $name: $count cells"
 }
 fence_cells lane_channel $lane_channel $channel_registers
+fence_cells sequencer $sequencer_region $sequencer_cells
 fence_cells north_east $north_east_region $north_east_cells
 
 # Keep the south band free of logic: an exclusive region whose only members are its taps
@@ -46,6 +47,7 @@ foreach inst [$block getInsts] {
 # Place once for wire length, then stitch the chains by location
 global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains $first_stage_pattern $out_dir/reports/scan_chains.txt
+buffer_logic_ports $hold_buffer {clk pclk scan_en scan_mode}
 
 # Place again for timing with the chains in
 global_placement -timing_driven -density $place_density -incremental

@@ -4,26 +4,29 @@ set top_module dmp_slice
 set level_macros {}
 set level_blocks {lane exchange}
 
-# Floorplan: die at 2.2 to 1, the south band 8% of the height
-set die_area {0 0 366.336 168.48}
-set core_area {1.08 1.08 365.256 167.4}
-set south_band_top 13.5
+# Floorplan: die at 2.2 to 1, the south band 8% of the height, rounded up to a row
+set die_area {0 0 337.824 153.63}
+set core_area {1.08 1.08 336.744 152.55}
+set south_band_top 12.42
 
 # Partitions: lower left corners on the pin tracks of M4 to M6 (x in 0.432 um, y in 0.192 um steps)
 set partitions {
-  u_lane_xi   dmp_lane     5.184   95.616 R0
-  u_lane_xq   dmp_lane     5.184   18.624 R0
-  u_lane_yi   dmp_lane   120.096   95.616 R0
-  u_lane_yq   dmp_lane   120.096   18.624 R0
-  u_exchange  dmp_exchange 235.44  18.624 R0
+  u_lane_xi   dmp_lane       5.184  88.128 R0
+  u_lane_xq   dmp_lane       5.184  17.472 R0
+  u_lane_yi   dmp_lane      92.448  88.128 R0
+  u_lane_yq   dmp_lane      92.448  17.472 R0
+  u_exchange  dmp_exchange 179.712  17.472 R0
 }
 set max_channel 12.0
 set block_halo 1.0
 
-# Regions of the top's own cells
-set lane_channel {110.16 18.624 120.096 162.576}
-set north_east_region {235.44 121.536 365.256 167.4}
+# Regions of the top's own cells. The sequencer sits in the channel between
+# the lane rows, near the equalizer pins and the lanes' control pins.
+set lane_channel {82.08 17.472 92.448 148.608}
+set sequencer_region {41.04 77.952 82.08 88.128}
+set north_east_region {179.712 116.032 336.744 152.55}
 set channel_registers {ft_stage1_q*}
+set sequencer_cells {u_sequencer.*}
 set north_east_cells {ft_stage2_q* u_tables.* u_status_counters.* u_status_cdc.* u_apb_regs.* u_cfg_cdc.* u_core_reset.* u_apb_reset.*}
 
 # Routing and pins
@@ -33,13 +36,15 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 
 # Pins by side: edge, stretch in um, port patterns. West, north and east pins
-# stay above the south band, ft_out beside the north-east region.
+# stay above the south band, the equalizer handshake beside the sequencer and
+# ft_out beside the north-east region.
 set pin_groups {
-  {left   14.5 166.5 {eq_* ft_in*}}
-  {right  14.5 119.5 {dec_*}}
-  {right 121.5 167.5 {ft_out*}}
-  {top     2.0 364.3 {clk rst_n pclk presetn apb_*}}
-  {bottom  2.0 364.3 {scan_*}}
+  {left   79.0  87.0 {eq_valid eq_sof eq_ready}}
+  {left   12.8 152.0 {eq_data* ft_in*}}
+  {right  12.8 106.0 {dec_*}}
+  {right 116.0 152.0 {ft_out*}}
+  {top     2.0 335.0 {clk rst_n pclk presetn apb_*}}
+  {bottom  2.0 335.0 {scan_*}}
 }
 
 set macro_rules {}
@@ -77,7 +82,15 @@ set clock_cluster_size 24
 
 # Repair margins in ps
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
+
+# On extracted wires the repair needs less in hand
+set eco_setup_margin 5
+set eco_hold_margin 2
+
+# Scan paths from flop to flop need a hold buffer nearly each, so hold repair
+# may add up to half the cell count
+set hold_buffer_percent 50
 
 # Routing
 set layer_adjustment 0.25

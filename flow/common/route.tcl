@@ -1,0 +1,87 @@
+# Routing, repair on routed wires and the finish
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Timing of the worst endpoints, with wires from extraction
+proc extract_and_report {stage} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::out_dir/$stage.spef
+  read_spef $::out_dir/$stage.spef
+  reread_constraints
+  report_stage $stage
+}
+
+# The port budgets hang on the mean clock arrival, so read them again on new wires
+proc reread_constraints {} {
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc timing_met {} {
+  return [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+}
+
+# Global route, repair on its wires, detailed route
+proc route_design {} {
+  set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $::layer_adjustment
+  global_route -congestion_iterations 100 -congestion_report_file $::out_dir/reports/congestion.rpt
+  estimate_parasitics -global_routing
+  reread_constraints
+  report_stage groute
+
+  # Repair what the global routes show, keeping the routes of untouched nets
+  if {![timing_met]} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    reread_constraints
+    report_stage groute_repaired
+  }
+
+  detailed_route -output_drc $::out_dir/reports/route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $::out_dir/reports/antenna.rpt]
+  log_step "route: $antennas antenna violations"
+
+  # Extraction refuses a route with shorts or opens left, which the repair
+  # stage routes again: report on the global routes then
+  if {[catch {extract_and_report route} message]} {
+    log_step "route: no extraction ($message), reported on global routes"
+    estimate_parasitics -global_routing
+    reread_constraints
+    report_stage route
+  }
+}
+
+# Repair on extracted wires, buffer the ports that still meet logic, then
+# route the touched nets again
+proc repair_routed {} {
+  if {[catch {extract_and_report eco_before} message]} {
+    log_step "eco: no extraction ($message), routing the leftovers first"
+    detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
+    extract_and_report eco_before
+  }
+  global_route -start_incremental
+  if {![timing_met]} {
+    repair_timing -setup -setup_margin $::eco_setup_margin
+    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+  }
+  buffer_logic_ports $::hold_buffer {clk pclk scan_en scan_mode}
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
+  extract_and_report eco
+}
+
+# Fill every row, keep the taps, and check what the layout holds
+proc finish_design {} {
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  set antennas [check_antennas -report_file $::out_dir/reports/antenna.rpt]
+  log_step "finish: $antennas antenna violations"
+  extract_and_report finish
+  report_design_area
+}

@@ -1,0 +1,144 @@
+# Clock tree helpers
+
+# Take the macros' clock pins off their net, so that the tree builder puts
+# them on no tree of their own
+proc detach_macro_clocks {masters pins} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend detached [list $iterm [clock_source $iterm]]
+      $iterm disconnect
+    }
+  }
+  log_step "tree: [llength $detached] macro clock pins taken off the clock net"
+  return $detached
+}
+
+# Port behind a leaf net and its count of inverters, through buffers and
+# inverters only, or empty where a clock gate or other logic lies between
+proc plain_clock_path {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [list [$driver getName] $inverters]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inverters
+    } elseif {![regexp {^(BUF|CKBUF|HB)} $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Hang each detached macro clock pin on a buffer of its own beside it, fed
+# where the nearest leaf buffer of the register tree is fed, so that the
+# macro is clocked with the registers and loads no leaf net
+proc hang_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+      continue
+    }
+    set path [plain_clock_path $net]
+    if {$path eq "" || [lindex $path 1] % 2 != 0 || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list [$driver getInst] [lindex $path 0] $x $y]
+  }
+
+  set index 0
+  foreach item $detached {
+    lassign $item iterm source
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_buffer leaf_source x y
+      if {$leaf_source ne $source} {
+        continue
+      }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "tree: no ungated leaf of $source for [[$iterm getInst] getName]"
+    }
+
+    # Copy the leaf buffer next to the macro pin
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    incr index
+    log_step [format "tree: %s clocked by a copy of %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  global_connect
+}
+
+# Build the tree, rebuild the constraints on it, and repair setup, then hold
+proc build_clock_tree {macro_masters macro_clock_pins} {
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set detached [detach_macro_clocks $macro_masters $macro_clock_pins]
+
+  set options [list -root_buf $::clock_root_buffer -buf_list $::clock_buffers -sink_clustering_size $::clock_cluster_size]
+  if {[info exists ::env(PNR_TREE_OPTIONS)]} {
+    lappend options {*}$::env(PNR_TREE_OPTIONS)
+  }
+  log_step "tree: clock_tree_synthesis $options"
+  clock_tree_synthesis {*}$options
+  hang_macro_clocks $detached
+
+  # Budgets count from the tree's mean arrival, so the constraints are read anew
+  detailed_placement
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
+  report_clock_skew -digits 1
+  report_stage tree
+
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+}

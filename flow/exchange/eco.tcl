@@ -1,0 +1,4 @@
+# Exchange repair on routed wires
+
+source $flow_dir/common/route.tcl
+repair_routed

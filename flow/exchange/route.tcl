@@ -1,0 +1,4 @@
+# Exchange routing
+
+source $flow_dir/common/route.tcl
+route_design

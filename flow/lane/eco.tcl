@@ -1,0 +1,4 @@
+# Lane repair on routed wires
+
+source $flow_dir/common/route.tcl
+repair_routed

@@ -1,0 +1,4 @@
+# Lane finish
+
+source $flow_dir/common/route.tcl
+finish_design

@@ -1,0 +1,4 @@
+# Lane routing
+
+source $flow_dir/common/route.tcl
+route_design

@@ -1,0 +1,4 @@
+# Slice finish
+
+source $flow_dir/common/route.tcl
+finish_design
