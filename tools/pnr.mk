@@ -4,7 +4,7 @@
 PNR_RUNNER ?= laypnr
 PNR_THREADS ?= 4
 PNR_STAGE_RUN = $(PNR_RUNNER) -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_STAGES := floorplan pdn scan place
+PNR_STAGES := floorplan pdn scan place cts route eco finish
 PNR_VIEWS := lef ss ff
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -20,11 +20,18 @@ pnr_dir = $(BUILD)/$(1)/pnr
 PNR_PREVIOUS_pdn := floorplan
 PNR_PREVIOUS_scan := pdn
 PNR_PREVIOUS_place := scan
+PNR_PREVIOUS_cts := place
+PNR_PREVIOUS_route := cts
+PNR_PREVIOUS_eco := route
+PNR_PREVIOUS_finish := eco
+
+# The tree builder's own bound on skew, in ps; the flow passes it on as given
+PNR_TREE_OPTIONS := -max_skew 20
 abstract_files = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block).lef $(foreach corner,ss tt ff,$(BUILD)/$(block)/pnr/abstract/$(block)_$(corner).lib))
 
 # Environment of a stage run
 pnr_env = PNR_LEVEL=$(1) PNR_OUT=$(call pnr_dir,$(1)) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
-  PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS)
+  PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS) PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
 
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
@@ -43,9 +50,9 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rules,$(level),$(stage),$(PNR_PREVIOUS_$(stage))))))
 
-# Abstract views of a placed partition, each in a session of its own
+# Abstract views of a finished partition, each in a session of its own
 define pnr_abstract_rules
-$(BUILD)/$(1)/pnr/abstract/$(1).lef $(BUILD)/$(1)/pnr/abstract/$(1)_ss.lib $(BUILD)/$(1)/pnr/abstract/$(1)_tt.lib $(BUILD)/$(1)/pnr/abstract/$(1)_ff.lib &: $(call pnr_dir,$(1))/place.odb flow/common/abstract.tcl
+$(BUILD)/$(1)/pnr/abstract/$(1).lef $(BUILD)/$(1)/pnr/abstract/$(1)_ss.lib $(BUILD)/$(1)/pnr/abstract/$(1)_tt.lib $(BUILD)/$(1)/pnr/abstract/$(1)_ff.lib &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl constraints/$(1).func.sdc
 	@echo "pnr: $(1) abstract"
 	@mkdir -p $(call pnr_dir,$(1))/logs
 	$(call pnr_env,$(1)) PNR_VIEW=lef PNR_CORNERS=ss $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_lef.log
@@ -59,21 +66,43 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call pnr_abstract_rules,$(block))))
 
-# Layout picture and floorplan check of a placed level. The slice is drawn
-# wider, since its own cells vanish at 1200 pixels across 366 um.
+# GDS of a finished level: the DEF with the kit's cells and, at the top, the
+# partitions' own GDS. The kit's SRAM and register file views have no layout
+# and stay black boxes.
+GDS_TOOL ?= klayout
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LAYER_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+level_top = $(if $(filter slice,$(1)),dmp_slice,dmp_$(1))
+level_gds = $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/finish.gds)) $(KIT_GDS)
+
+# Layout picture, floorplan check and GDS of a finished level. The slice is
+# drawn wider, since its own cells vanish at 1200 pixels across 330 um, and
+# once more at 1000 pixels for the README.
 define pnr_check_rules
-$(call pnr_dir,$(1))/place.png: $(call pnr_dir,$(1))/place.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call pnr_dir,$(1))/place.def PICTURE_PNG=$$@ PICTURE_WIDTH=$(if $(filter slice,$(1)),3600,1200) \
+$(call pnr_dir,$(1))/finish.gds: $(call pnr_dir,$(1))/finish.odb flow/common/stream_gds.py $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/finish.gds))
+	$(GDS_TOOL) -zz -r flow/common/stream_gds.py -rd tech=$(KIT_LAYER_TECH) -rd top=$(call level_top,$(1)) \
+	  -rd def_file=$(call pnr_dir,$(1))/finish.def -rd out_file=$$@ -rd lefs="$(abspath $(call level_lefs,$(1)))" \
+	  -rd gds="$(call level_gds,$(1))" -rd black_boxes="fakeram7_.*|fakeregfile_.*" 2>&1 | tee $(call pnr_dir,$(1))/logs/gds.log
+	@test -s $$@
+
+gds-$(1): $(call pnr_dir,$(1))/finish.gds
+
+$(call pnr_dir,$(1))/finish.png: $(call pnr_dir,$(1))/finish.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call pnr_dir,$(1))/finish.def PICTURE_PNG=$$@ PICTURE_WIDTH=$(if $(filter slice,$(1)),3600,1200) \
 	  PICTURE_LEFS="$(call level_lefs,$(1))" $(PICTURE_TOOL) -gui -no_init scripts/layout_picture.tcl
 
-picture-$(1): $(call pnr_dir,$(1))/place.png
+picture-$(1): $(call pnr_dir,$(1))/finish.png $(if $(filter slice,$(1)),$(call pnr_dir,$(1))/finish_small.png)
 
-floorplan-check-$(1): $(call pnr_dir,$(1))/place.odb
-	CHECK_LEVEL=$(1) CHECK_DEF=$(call pnr_dir,$(1))/place.def CHECK_CHAINS=$(call pnr_dir,$(1))/reports/scan_chains.txt \
+floorplan-check-$(1): $(call pnr_dir,$(1))/finish.odb
+	CHECK_LEVEL=$(1) CHECK_DEF=$(call pnr_dir,$(1))/finish.def CHECK_CHAINS=$(call pnr_dir,$(1))/reports/scan_chains.txt \
 	  CHECK_LEFS="$(call level_lefs,$(1))" $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: picture-$(1) floorplan-check-$(1)
+.PHONY: gds-$(1) picture-$(1) floorplan-check-$(1)
 endef
+
+$(call pnr_dir,slice)/finish_small.png: $(call pnr_dir,slice)/finish.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call pnr_dir,slice)/finish.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	  PICTURE_LEFS="$(call level_lefs,slice)" $(PICTURE_TOOL) -gui -no_init scripts/layout_picture.tcl
 
 $(foreach level,$(LEVELS),$(eval $(call pnr_check_rules,$(level))))
 
@@ -88,13 +117,17 @@ floorplan-check-bad:
 	  echo "floorplan-check-bad: the broken floorplan failed, as it must"; \
 	fi
 
-# What CI runs: the placed lane and the broken case
+# What CI runs: the finished lane and the broken case
 floorplan-check: floorplan-check-lane floorplan-check-bad
 
 place: $(addprefix place-,$(LEVELS))
+
+finish: $(addprefix finish-,$(LEVELS))
+
+gds: $(addprefix gds-,$(LEVELS))
 
 # Placed results for the equivalence and early checks
 PLACED_NETLIST_lane := $(call pnr_dir,lane)/place.v
 $(foreach level,$(LEVELS),$(eval EARLY_INPUT_$(level) := $(wildcard $(call pnr_dir,$(level))/place.def)))
 
-.PHONY: floorplan-check floorplan-check-bad place
+.PHONY: floorplan-check floorplan-check-bad place finish gds
