@@ -490,46 +490,72 @@ of the current values.
 Floorplan of the base revision
 ------------------------------
 
-The first estimate takes 0.14 um2 a cell (a fifth of them scan flops of 0.36
-um2), 351 um2 for a ``fakeram7_256x32`` and 281 um2 for a
-``fakeregfile_128x64``.
+The plan's first estimate took 0.14 um2 a cell, 351 um2 for a
+``fakeram7_256x32`` and 281 um2 for a ``fakeregfile_128x64``, and gave a lane
+of 105 x 66.5 um, an exchange of about 11,700 um2 and a die of about 366 x
+166 um. The trial netlists came out far smaller than planned (lane 7,859 cells
+against 21,000, exchange 12,419 against 22,500), so the outline is derived
+from the measured areas at the specification's utilizations instead. The
+growth from the clock tree, hold and repair buffers is taken from the first
+routed runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Estimate
-   * - lane, (21,000 x 0.14 + 2 x 351) / 0.52
-     - 7,000 um2, 105 x 66.5 um
-   * - exchange with output buffer, (22,500 x 0.14 + 8 x 281) / 0.46
-     - 11,730 um2
-   * - channels between partitions
-     - 10 um, within the 12 um limit
-   * - lane stack with 5 um pin clearance north and south
-     - 2 x 66.5 + 10 + 2 x 5 = 153 um
-   * - die height, stack / 0.92
-     - about 166 um, of which the reserved south band is 13.3 um
-   * - die width at 2.2 to 1
-     - about 366 um, east column about 126 um
+   * - Quantity
+     - Derivation
+     - Value
+   * - lane area
+     - 702 um2 SRAMs + 25 um2 taps + 1,372 um2 cells x 1.09 growth
+     - 2,222 um2
+   * - lane core
+     - at least 2,222 / 0.52 = 4,273 um2; height 42 um SRAM + 2 um halo +
+       13 um pin field (120 LLR pins at 0.096 um)
+     - 74.7 x 58.3 um core, 76.9 x 60.5 um die
+   * - exchange area
+     - 5,307 um2 placed + 650 um2 growth, mostly hold buffers on scan paths
+     - 5,950 um2
+   * - exchange core
+     - at least 5,950 / 0.46 = 12,935 um2; four upright banks of 8.36 um and
+       five channels of 23.5 um across, two rows of 33.6 um banks
+     - 150.8 x 86.4 um core, 152.9 x 88.6 um die
+   * - lane stack
+     - 2 x 60.48 + 10 um channel + 2 x 5 um pin clearance
+     - 141.0 um
+   * - die height
+     - stack / 0.92, on the row grid
+     - 153.6 um (569 rows)
+   * - reserved south band
+     - 0.08 x 153.6, rounded up to a row edge
+     - 12.4 um
+   * - die width
+     - 5.2 + 2 x 76.9 + 10.4 + 10.4 + 152.9 + 5.2
+     - 337.8 um (2.2 : 1)
 
 The lanes form a 2 by 2 block on the west side, XI and XQ in the west column
-and YI and YQ in the east column, north row first. The exchange sits east of
-them against the east edge, and the top's own logic sits in the north-east
-region above the exchange. The feedthrough crosses the lanes on M6, which the
-lanes leave to the top, and passes the exchange through the north-east region.
-The first feedthrough stage sits in the channel between the lane columns and
-the second in the north-east region. The decoder pins lie on the east edge
-beside the exchange, the ``ft_out`` pins on the east edge beside the
+and YI and YQ in the east column, north row first, with 10.2 um between the
+rows and 10.4 um between the columns. The exchange sits east of them against
+the east edge, and the top's own logic sits in the north-east region above
+the exchange (157 x 36.5 um). The sequencer is fenced in the channel between
+the lane rows, beside the equalizer pins, because its handshake paths start
+at the west edge: fenced in the north-east region it missed by 54 ps at
+placement (see the runs record of the trial placement). The feedthrough crosses the lanes on M6, which
+the lanes leave to the top, and passes the exchange through the north-east
+region. The first feedthrough stage sits in the channel between the lane
+columns and the second in the north-east region. The decoder pins lie on the
+east edge beside the exchange, the ``ft_out`` pins on the east edge beside the
 north-east region on M4 and M6, and the equalizer and ``ft_in`` pins on the
 west edge. APB, clocks and resets are on the north edge and scan on the south
 edge. Every west, north and east pin and every partition lies above the
 reserved south band.
 
-Lane pins are samples on the west edge, the LLR buses on the east edge, control
-and tables on the north edge and scan on the south edge. Macros sit at
-partition edges with their pin side facing the logic they serve, with room for
-about five hold buffers on each SRAM input. The final outline is derived at RTL
-freeze from the measured areas at these utilizations.
+Lane pins are samples on the west edge, the LLR buses on the east edge,
+control and tables on the north edge and scan on the south edge. The lane's
+SRAMs stand upright at its west and east edges with their pins facing the
+logic, because turned on their side their M4 pins met their own supply
+stripes. The exchange's banks stand in a north row (interleaver) and a south
+row (de-interleaver), each facing a channel of about 23 um. Every macro keeps
+room for about five hold buffers on each input.
 
 Power
 -----
