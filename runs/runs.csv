@@ -4,3 +4,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 002,exchange,placement,trial flow,+107.4,0,-14.5,0.099,,47.2,12419,002-trial-placement.rst
 002,slice,placement,trial flow,-54.0,,,0.089,,68.8,3956,002-trial-placement.rst
 003,slice,placement,sequencer registered,-23.2,-23.2,-6.8,0.089,,68.8,3952,003-sequencer-paths.rst
+004,lane,finish and sign-off,a67c30a,+94.9,0,+3.3,0,0,50.0,8880,004-first-routed-pass.rst
+004,exchange,finish and sign-off,a67c30a,+72.1,0,+3.1,0,0,45.9,21247,004-first-routed-pass.rst
+004,slice,finish and sign-off,a67c30a,+114,0,+6.9,0,,67.0,16886,004-first-routed-pass.rst
