@@ -9,7 +9,7 @@ hardened lane partitions, one exchange partition with eight register-file
 banks, and a top with the APB3 register file, the frame sequencer and a 512-bit
 feedthrough.
 
-![Slice after placement](doc/images/slice.png)
+![Slice after routing](doc/images/slice.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings are in
@@ -17,25 +17,30 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size, the testbench
-passes, and every level is synthesized and placed. Clock trees, routing, GDS
-and the whole sign-off runs are not done yet, and RTL freeze is not declared.
+The design is not signed off. The RTL and the testbench are complete at full
+size, and every level of the base revision is routed to GDS on an outline
+derived from its measured area. The whole sign-off ran on each level (runs
+record "First routed pass of every level"): the lane and the exchange end
+FAIL, the slice run was stopped before its last checks, and RTL freeze is not
+declared. The reduced revision is not built. The figures below come from
+those runs, at commit a67c30a, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | placed: lane +82.0 ps, exchange +107.4 ps, slice -23.2 ps (ideal clocks) | placement, commit of "Register the sequencer's last-beat flag" |
-| Hold at FF | >= 0 | placed, before hold repair: lane -9.9 ps, exchange -14.5 ps, slice -6.8 ps | same placement |
+| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +72.1 ps, slice +114 ps | sign-off slack |
+| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.1 ps, slice +6.9 ps | sign-off slack |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | testbench run `test=workload` |
-| Latency to an interleaver bank | <= 15 cycles | 13 by construction (specification, Pipeline and latency); not yet measured by a script | |
-| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 7,859 / 12,419 / 3,952 | synthesis in CI |
-| SLVT share | <= 35% of cells | lane 2.8%, exchange 4.2%, top 0.1% | synthesis in CI |
-| Utilization, lane / exchange | 52% / 46% | 31.5% / 47.2% on the trial outline | placement |
-| Channels between partitions | <= 12 um | 10 um | placement |
-| Static IR drop | 3% (2.5% top, 0.5% each partition) | not run | |
-| DRC, LVS | clean | not run | |
+| Latency to an interleaver bank | <= 15 cycles | 13 on every beat | `make check-latency` |
+| SLVT share | <= 35% of cells | 0.6% overall | `make check-vt` |
+| Utilization, lane / exchange | 52% / 46% | 50.0% / 45.9% | sign-off placement |
+| Channels between partitions | <= 12 um | 10.2 and 10.4 um | slice floorplan, checked by `make floorplan-check` |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.68%, slice 7.84% | sign-off ir |
+| DRC beyond a stock block, LVS | none, clean | lane and exchange 0 and clean; slice LVS clean, DRC not finished | sign-off drc, lvs |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 28/30 and 20/20 | sign-off coverage, mutants |
+| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 21,247 placed, 3,952 synthesized | sign-off placement, synthesis |
 
-Open items are listed in [signoff/pending](signoff/pending) and in the runs
-records under [runs/](runs/).
+Open items are listed with their figures in [signoff/pending](signoff/pending)
+and described in the records under [runs/](runs/).
 
 ## Tools
 
@@ -55,7 +60,8 @@ under /var/cache, or let make create it as a plain folder.
 |---|---|
 | `bash .ci/run` | the test command: sign-off's lock, design, bench and mutant checks, the lane through placement, equivalence of the placed lane to the RTL, the early sign-off of every level, the floorplan check and the project's own Vt, scan, reset and latency checks, each with its bad input |
 | `make synth-LEVEL` | synthesis of `lane`, `exchange` or `slice` |
-| `make place` | floorplan, power grid, scan and placement of every level |
+| `make place`, `make finish`, `make gds` | floorplan, power grid, scan and placement; clock tree, routing and repair; GDS, for every level |
+| `make checks` | the project's own checks, each with its bad input |
 | `make sim` | the testbench in the simulator, one run for each entry of `designs/slice.json` |
 | `make early` | the early sign-off of every level |
 | `make signoff` | the whole sign-off of every level, one at a time |
