@@ -9,7 +9,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # The core reset is an asynchronous input that enters a two-flop synchronizer,
-# or drives the reset net directly in test mode, so it gets a bound instead of
-# a budget against either clock.
+# so it gets a bound instead of a budget against either clock.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -35,7 +35,7 @@ set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# Test mode lets the core reset pin drive the reset net, so it gets the shift budget as its bound
+# The core reset takes the shift budget as its bound
 set crossing_bound 941
 set reset_bound 4000
 source $constraints/crossings.sdc

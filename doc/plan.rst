@@ -436,9 +436,9 @@ store paths are budgeted with 240 ps of access time.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. ``rst_n`` is
 asynchronous and is synchronized on both edges by a two-flop ``dmp_sync``, so
-every core reset effect starts at a clock edge. In ``scan_mode`` the
-synchronizer is bypassed, so that the reset pin drives the reset net directly
-for test. ``presetn`` is synchronous to ``pclk``, as APB defines it, and resets
+every core reset effect starts at a clock edge. The synchronizer and the reset
+registers behind it are scan flops, so test controls the core reset through
+the chains and needs no bypass. ``presetn`` is synchronous to ``pclk``, as APB defines it, and resets
 the register file directly, so that an access in the first ``pclk`` cycle
 after it ends is served. ASAP7 has no scan flop with an asynchronous reset,
 and every register that needs a reset resets synchronously.

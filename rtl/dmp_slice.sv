@@ -113,7 +113,6 @@ module dmp_slice
   dmp_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
     .port_rst  (core_rst),
     .logic_rst (core_logic_rst)
   );

@@ -116,12 +116,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is synchronized on both edges by a dmp_sync in the clk domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer, so the pin drives the reset net directly"
-
 # Configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
