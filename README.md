@@ -19,24 +19,26 @@ in [doc/interface.rst](doc/interface.rst), and the review findings are in
 
 The design is not signed off. The RTL and the testbench are complete at full
 size, and every level of the base revision is routed to GDS on an outline
-derived from its measured area. The whole sign-off ran on each level (runs
-record "First routed pass of every level"): the lane and the exchange end
-FAIL, the slice run was stopped before its last checks, and RTL freeze is not
-declared. The reduced revision is not built. The figures below come from
-those runs, at commit a67c30a, unless the row names another run.
+derived from its measured area. The lane is signed off (SIGNOFF PASS, runs
+record "Reset bypass removed, lane signed off"). The exchange and the slice
+fail their static IR checks, the slice's whole run has not completed, RTL
+freeze is not declared, and the reduced revision is not built. The figures
+below come from the whole sign-off runs at commit a67c30a ("First routed pass
+of every level"), and for the slice from its rebuild at commit 67bc646,
+unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +72.1 ps, slice +114 ps | sign-off slack |
-| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.1 ps, slice +6.9 ps | sign-off slack |
+| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +72.1 ps, slice +92.1 ps | sign-off slack |
+| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.1 ps, slice +4.6 ps | sign-off slack |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | testbench run `test=workload` |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | `make check-latency` |
 | SLVT share | <= 35% of cells | 0.6% overall | `make check-vt` |
 | Utilization, lane / exchange | 52% / 46% | 50.0% / 45.9% | sign-off placement |
 | Channels between partitions | <= 12 um | 10.2 and 10.4 um | slice floorplan, checked by `make floorplan-check` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.68%, slice 7.84% | sign-off ir |
-| DRC beyond a stock block, LVS | none, clean | lane and exchange 0 and clean; slice LVS clean, DRC not finished | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 28/30 and 20/20 | sign-off coverage, mutants |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.68%, slice 7.84% (before the rebuild) | sign-off ir |
+| DRC beyond a stock block, LVS | none, clean | lane and exchange 0 and clean; slice LVS clean before the rebuild, DRC not run to the end | sign-off drc, lvs |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 28/30 and 20/20 | sign-off coverage, mutants at the slice |
 | Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 21,247 placed, 3,952 synthesized | sign-off placement, synthesis |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending)
