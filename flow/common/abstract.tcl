@@ -27,7 +27,14 @@ rename set_driving_cell_from_sdc set_driving_cell
 
 file mkdir [file dirname [block_view $level lef]]
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers [block_view $level lef]
+  # Write each supply bar whole and again as short pieces. The IR solver ties
+  # a partition's current to the middle of each pin rectangle, so bars alone
+  # would draw the whole partition's current at its center line. The whole
+  # bars keep the top's via arrays as wide as its straps.
+  set bars_lef [file rootname [block_view $level lef]]_bars.lef
+  write_abstract_lef -bloat_occupied_layers $bars_lef
+  puts [exec python3 $flow_dir/common/split_supply_pins.py $bars_lef --out [block_view $level lef] \
+    --layer $supply_pin_layer --length $abstract_pin_piece]
 } else {
   write_timing_model -corner $view -library_name ${level}_$view [block_view $level $view]
 }

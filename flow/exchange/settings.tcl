@@ -37,9 +37,21 @@ set pin_groups {
 
 # Power grid
 set supply_pin_layer M6
-set m5_strap_pitch 2.976
+
+# Longest piece of a supply pin in the abstract, half the top's strap pitch over the partition
+set abstract_pin_piece 2.16
 set m6_strap_pitch 4.32
-set straps {VSS 1.5 VDD 1.692}
+
+# The IR solver draws each bank's current at the middle of its M4 supply bars,
+# so an M5 pair straddles every bank's center line. With 2.976 um between
+# pairs, bank 1 sat midway between two of them and dropped 0.67%; 22 pairs a
+# bank pitch, one over each center, dropped 0.31% in a trial on the routed
+# exchange.
+set m5_strap_pitch [expr {$bank_pitch / 22}]
+set bank_half_width 4.18
+set m5_pair_half_pitch 0.096
+set m5_strap_offset [expr {fmod($bank_first_x + $bank_half_width - $m5_pair_half_pitch - [lindex $core_area 0], $m5_strap_pitch)}]
+set straps [list VSS $m5_strap_offset VDD [expr {$m5_strap_offset + 2 * $m5_pair_half_pitch}]]
 
 # Scan chains, one entry per chain: clock port, scan input, scan output
 set scan_chains {

@@ -40,6 +40,9 @@ set pin_groups {
 
 # Power grid, ground first, power 0.384 um east of it
 set supply_pin_layer M5
+
+# Longest piece of a supply pin in the abstract, half the top's strap pitch over the partition
+set abstract_pin_piece 4.32
 set strap_pitch 3.072
 set strap_offset 0.756
 set straps {VSS 0.756 VDD 1.14}
