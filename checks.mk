@@ -91,7 +91,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -243,10 +243,46 @@ check-flat-timing-bad:
 
 .PHONY: check-flat-timing check-flat-timing-bad
 
+# Clock skew between the partitions, on the same netlists and parasitics
+
+CLOCK_SKEW_LIMIT ?= 25
+CLOCK_SKEW_CORNERS := SS FF
+CLOCK_SKEW_ARRIVAL_SS := late
+CLOCK_SKEW_ARRIVAL_FF := early
+
+# $(call clock_skew,CORNER,TOP,NETLISTS,SDC,TOP_SPEF,BLOCK_SPEFS,TOP_CLOCKS)
+clock_skew = SKEW_CORNER=$(1) SKEW_ARRIVAL=$(CLOCK_SKEW_ARRIVAL_$(1)) SKEW_TOP=$(2) SKEW_LIBS="$(call flat_libs,$(1))" \
+  SKEW_NETLISTS="$(3)" SKEW_SDC="$(4)" SKEW_SPEF_TOP="$(5)" SKEW_SPEF_BLOCKS="$(6)" SKEW_CLOCK=clk SKEW_TOP_CLOCKS="$(7)" \
+  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/clock_skew.tcl
+
+check-clock-skew:
+	@missing=0; for netlist in $(FLAT_NETLISTS); do \
+	  if [ ! -s $$netlist ]; then echo "skew: FAIL no routed netlist $$netlist, run the level's whole sign-off first"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "skew: FAIL clock skew could not run"; exit 1; fi
+	@mkdir -p $(CHECKS_DIR)/skew
+	@failed=0; \
+	$(foreach corner,$(CLOCK_SKEW_CORNERS), \
+	  echo "skew: func at $(corner)"; \
+	  status=0; \
+	  $(call clock_skew,$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.func.sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner)),pclk) \
+	    2>&1 | tee $(CHECKS_DIR)/skew/func_$(corner).log | grep --line-buffered '^skew: ' || status=$$?; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS_DIR)/skew/func_$(corner).log | grep -q '^skew: PASS'; then \
+	    echo "skew: FAIL func $(corner), exit $$status, log in $(CHECKS_DIR)/skew/func_$(corner).log"; failed=$$((failed + 1)); \
+	  fi;) \
+	if [ $$failed -ne 0 ]; then echo "skew: FAIL clock skew, $$failed of $(words $(CLOCK_SKEW_CORNERS)) sessions failed"; exit 1; fi; \
+	echo "skew: PASS clock skew, group means within $(CLOCK_SKEW_LIMIT) ps at $(CLOCK_SKEW_CORNERS)"
+
+# The check must fail on a pair of small blocks, one of them behind three delay cells
+check-clock-skew-bad:
+	$(call expect_failure,$@,$(call clock_skew,SS,clock_skew_pair,$(CHECK_CASES)/clock_skew_pair.v,$(CHECK_CASES)/clock_skew_pair.sdc,$(CHECK_CASES)/clock_skew_pair.spef,u_first $(CHECK_CASES)/clock_skew_block.spef u_second $(CHECK_CASES)/clock_skew_block.spef,),$(CHECKS_DIR)/skew_bad/check.log,skew: FAIL SS: spread of the group means .* over the limit)
+
+.PHONY: check-clock-skew check-clock-skew-bad
+
 # All checks, and the bad inputs that each must fail on
 
-CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing
-CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew
+CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad
 
 checks:
 	@passed=0; failed=0; \
