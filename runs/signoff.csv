@@ -1,17 +1,17 @@
 name,figure,value
 exchange,bench_samples_per_cycle,2
-exchange,cell_area_um2,3652.98
+exchange,cell_area_um2,3616.64
 exchange,core_area_um2,13026.4
 exchange,die_area_um2,13543.3
 exchange,excepted_endpoints,0
 exchange,exceptions,2
-exchange,hold_slack_ns,0.003148
+exchange,hold_slack_ns,0.003279
 exchange,period_ns,0.941
-exchange,power_mw,105.412
-exchange,setup_slack_ns,0.072066
+exchange,power_mw,105.367
+exchange,setup_slack_ns,0.049067
 exchange,synth_cells,12411
 exchange,timed_endpoints,25436
-exchange,wire_length_um,185472
+exchange,wire_length_um,185952
 lane,bench_samples_per_cycle,2
 lane,cell_area_um2,1459.63
 lane,core_area_um2,4358.6
