@@ -475,6 +475,20 @@ as it is. The feedthrough stages have no reset and keep carrying ``ft_in`` to
 
 Both clocks run during a reset.
 
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree of ``clk`` from its clock port, and writes
+the mean arrival at its registers and macros beside its timing views. The top
+builds the trees of ``clk`` and ``pclk``. Its tree builder balances a
+partition's clock pin by the latest register in the partition's timing view,
+while the budgets count from the mean arrival. So the top then delays each
+partition's clock pin with buffers until the mean arrival at the partition's
+registers lies within 5 ps, or within half a buffer's delay, of the mean
+arrival at the top's own registers. On the flat slice in ``func``, the mean
+arrivals of ``clk`` at the top's registers and at each partition copy's must
+lie within 25 ps of each other at SS and at FF.
+
 Crossings
 ~~~~~~~~~
 
@@ -568,6 +582,16 @@ on the M9 straps under a 16 um pad. The 3% static IR budget is split as 2.5%
 for the top and 0.5% inside each partition, with 4 mW for each
 ``fakeram7_256x32`` and 6 mW for each ``fakeregfile_128x64``. The eight banks
 alone draw 48 mW in the exchange, so the top's straps are denser over it.
+
+Sign-off's IR solver draws the current of a macro or a partition at the
+middle of each of its supply pin rectangles. A bank's M4 supply bars are 8.3
+um long, so the exchange puts one M5 pair over each bank's center line, with
+22 pairs to the bank pitch of 31.826 um (1.447 um apart). The partitions'
+abstracts carry each supply bar whole and again in pieces of half the top's
+strap pitch over them (2.16 um on the exchange's M6 pins, 4.32 um on the
+lanes' M5 pins). The top then draws a partition's current along its bars, as
+the partition's own grid spreads it, and not at the partition's center line.
+The whole bars keep the top's via arrays as wide as its straps.
 
 Reduced revision
 ----------------

@@ -37,5 +37,25 @@ if {$view eq "lef"} {
     --layer $supply_pin_layer --length $abstract_pin_piece]
 } else {
   write_timing_model -corner $view -library_name ${level}_$view [block_view $level $view]
+
+  # Write the mean clock arrival at the registers and macros, counted from the
+  # clock port as the timing model counts it, for the top's tree to balance
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  set latency_file [file rootname [block_view $level $view]]_clock.txt
+  set channel [open $latency_file w]
+  puts $channel "# clock registers min_ps mean_ps max_ps"
+  foreach clock [all_clocks] {
+    set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+    if {[llength $arrivals] == 0} {
+      error "no registers on clock [get_name $clock]"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "%s %d %.1f %.1f %.1f" [get_name $clock] [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+  }
+  close $channel
+  set channel [open $latency_file]
+  log_step "$level clock arrivals at $view: [lindex [split [string trim [read $channel]] \n] end]"
+  close $channel
 }
 log_step "$level abstract $view written"

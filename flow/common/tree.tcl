@@ -115,6 +115,78 @@ proc hang_macro_clocks {detached} {
   global_connect
 }
 
+# Mean late arrival over a list of clock pins
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Delay each partition's clock pin until the mean arrival at its registers,
+# from its abstract's clock file, comes within the tolerance, or within half
+# a delay cell, of the mean arrival at the top's own registers. The tree builder balances a partition
+# by its latest register, which left the partitions' means 40 to 50 ps ahead
+# of the top's.
+proc balance_block_clocks {clock buffer tolerance max_buffers} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+  set top_pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {$owner ni [lmap inst $blocks {$inst getName}]} {
+      lappend top_pins $pin
+    }
+  }
+  set target [mean_arrival $top_pins]
+  log_step [format "tree: %s reaches the top's %d registers at %.1f ps on average" $clock [llength $top_pins] $target]
+
+  set index 0
+  foreach inst $blocks {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set level [string range $master [string length dmp_] end]
+    set internal ""
+    set channel [open [file rootname [block_view $level ss]]_clock.txt]
+    foreach line [split [read $channel] \n] {
+      if {[lindex $line 0] eq $clock} {
+        set internal [lindex $line 3]
+      }
+    }
+    close $channel
+    if {$internal eq ""} {
+      error "tree: the clock file of $level has no line for $clock"
+    }
+    set pin [get_pins $name/$clock]
+    set pin_box [[$inst findITerm $clock] getBBox]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    set added 0
+    set step 0.0
+    while 1 {
+      set mean [expr {[get_property $pin arrival_max_rise] + $internal}]
+      if {$added == 1} {
+        set step [expr {$mean - $first_mean}]
+      }
+      if {$added == 0} {
+        set first_mean $mean
+      }
+      if {$target - $mean < max($tolerance, $step / 2) || $added == $max_buffers} {
+        break
+      }
+      set new [insert_buffer -buffer_cell $buffer -load_pins $pin -location $location \
+        -buffer_name clkbal_${index}_ -net_name clknet_bal_${index}_]
+      [[$new findITerm Y] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      incr added
+    }
+    log_step [format "tree: %s gets %d delay buffers, its registers %.1f ps on average against %.1f" $name $added $mean $target]
+    incr index
+  }
+}
+
 # Build the tree, rebuild the constraints on it, and repair setup, then hold
 proc build_clock_tree {macro_masters macro_clock_pins} {
   set_wire_rc -clock -layer $::clock_wire_layer
@@ -134,6 +206,11 @@ proc build_clock_tree {macro_masters macro_clock_pins} {
   set ::clock_tree_built 1
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
+  if {[info exists ::block_clock_balance]} {
+    balance_block_clocks {*}$::block_clock_balance
+    detailed_placement
+    estimate_parasitics -placement
+  }
   report_clock_skew -digits 1
   report_stage tree
 

@@ -58,6 +58,10 @@ set m7_exchange_pitch 4.32
 set mesh_pitch 20.0
 set mesh_width 1.6
 
+# Supply pins of the hand-off abstract, in pieces of half the mesh pitch
+set supply_pin_layer M9
+set abstract_pin_piece 10.0
+
 # M8 and M9 carry no resistance in the kit's settings
 set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
@@ -79,6 +83,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
+
+# Partition clock pins: clock, delay cell, tolerance in ps, most cells a pin
+set block_clock_balance {clk BUFx4_ASAP7_75t_L 5.0 6}
 
 # Repair margins in ps
 set setup_margin 10
