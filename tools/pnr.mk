@@ -64,7 +64,7 @@ abstract-$(1): $(BUILD)/$(1)/pnr/abstract/$(1).lef
 .PHONY: abstract-$(1)
 endef
 
-$(foreach block,$(BLOCKS),$(eval $(call pnr_abstract_rules,$(block))))
+$(foreach level,$(LEVELS),$(eval $(call pnr_abstract_rules,$(level))))
 
 # GDS of a finished level: the DEF with the kit's cells and, at the top, the
 # partitions' own GDS. The kit's SRAM and register file views have no layout
