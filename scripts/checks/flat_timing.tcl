@@ -69,14 +69,69 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 puts "timing: $label: clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }]"
 
-# Every driver must be annotated once parasitics are read
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Count the cell inputs and output ports that a pin drives, across the hierarchy
+proc leaf_loads {pin} {
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  set count 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    set direction [get_property $other direction]
+    if {([$other is_leaf] && $direction eq "input") || ([$other is_top_level_port] && $direction eq "output")} {
+      incr count
+    }
+  }
+  $iterator finish
+  return $count
+}
+
+# Every driver with a load must be annotated once parasitics are read. The
+# extractor writes no net for an output that drives nothing (the spare carry
+# outputs of adders, unused register file bits), so those are counted apart.
+sta::worst_slack -max
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
   fail "the parasitic annotation report can't be parsed"
-} elseif {$annotated > 0 && $unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
 } else {
-  puts "timing: $label: $unannotated drivers without parasitics"
+  set listed 0
+  set unloaded 0
+  set kind ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set kind "no parasitics"
+      continue
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+      set kind "partial parasitics"
+      continue
+    } elseif {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      set pin [[sta::top_instance] find_pin $name]
+    }
+    if {$pin eq ""} {
+      fail "driver $name from the annotation report can't be found"
+      continue
+    }
+    set loads [leaf_loads $pin]
+    if {$kind eq "no parasitics" && $loads == 0} {
+      incr unloaded
+    } else {
+      fail "driver $name has $kind and $loads loads"
+    }
+  }
+  if {$annotated == 0} {
+    fail "no parasitics were read"
+  }
+  if {$listed != $unannotated + $partial} {
+    fail "the annotation report lists $listed drivers, not [expr {$unannotated + $partial}]"
+  }
+  puts "timing: $label: $unannotated drivers without parasitics, $unloaded of them driving nothing, and $partial partly annotated"
 }
 
 # Setup and hold
