@@ -52,7 +52,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_
 
 # Abstract views of a finished partition, each in a session of its own
 define pnr_abstract_rules
-$(BUILD)/$(1)/pnr/abstract/$(1).lef $(BUILD)/$(1)/pnr/abstract/$(1)_ss.lib $(BUILD)/$(1)/pnr/abstract/$(1)_tt.lib $(BUILD)/$(1)/pnr/abstract/$(1)_ff.lib &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl constraints/$(1).func.sdc
+$(BUILD)/$(1)/pnr/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/pnr/abstract/$(1)_$(corner).lib $(BUILD)/$(1)/pnr/abstract/$(1)_$(corner)_clock.txt) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl constraints/$(1).func.sdc
 	@echo "pnr: $(1) abstract"
 	@mkdir -p $(call pnr_dir,$(1))/logs
 	$(call pnr_env,$(1)) PNR_VIEW=lef PNR_CORNERS=ss $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_lef.log
