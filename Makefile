@@ -3,7 +3,7 @@
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 
 BUILD := build
 PYTHON := python3
@@ -29,7 +29,7 @@ define stamp
 endef
 
 help:
-	@echo "targets: synth-LEVEL equiv-LEVEL sim early early-LEVEL validate signoff signoff-LEVEL ci tool-versions clean"
+	@echo "targets: all handoff synth-LEVEL equiv-LEVEL sim early early-LEVEL validate signoff signoff-LEVEL checks ci tool-versions clean"
 	@echo "levels: $(LEVELS)"
 
 # Synthesis
@@ -105,12 +105,39 @@ early-%: synth-%
 validate:
 	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))); do signoff validate $$config; done
 
-# Whole runs, one at a time
+# Whole runs, one at a time, each on its level rebuilt to GDS, then the
+# project's own checks on the signed-off layouts
 signoff:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || exit 1; done
+	$(MAKE) --no-print-directory checks
+
+signoff-lane: gds-lane
+signoff-exchange: gds-exchange
+signoff-slice: gds-slice
 
 signoff-%:
 	signoff run signoff/$*.toml
+
+# Hand-off views of every level: GDS, abstract, timing views by corner,
+# netlist, parasitics and constraints, with their checksums
+HANDOFF := $(BUILD)/handoff/$(SLICE_REVISION)
+handoff_files = $(call pnr_dir,$(1))/finish.gds $(call pnr_dir,$(1))/abstract/$(1).lef \
+  $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) \
+  $(call pnr_dir,$(1))/finish.v $(call pnr_dir,$(1))/finish.spef
+
+all: handoff
+
+$(BUILD)/%/pnr/finish.v $(BUILD)/%/pnr/finish.spef: $(BUILD)/%/pnr/finish.odb
+	@test -s $@
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@$(foreach level,$(LEVELS),for file in $(call handoff_files,$(level)); do \
+	  name=$$(basename $$file); cp $$file $(HANDOFF)/$$(echo $$name | sed 's/^finish/$(call level_top,$(level))/'); \
+	done;)
+	@cp constraints/*.sdc $(HANDOFF)/constraints/
+	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # Continuous integration
 
@@ -144,4 +171,4 @@ clean:
 
 FORCE:
 
-.PHONY: help synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE
+.PHONY: all handoff help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE
