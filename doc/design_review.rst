@@ -48,7 +48,9 @@ First review
      - serious
      - The budget is 2.5% for the top and 0.5% inside each partition, and the
        top's straps are denser over the exchange.
-     - Not run yet: sign-off's ir check on each level, fed at the bumps.
+     - Sign-off's ir check on each level, the top fed at the bumps: lane
+       0.18%, exchange 0.31%, top 1.95% (runs record "IR drop and partition
+       clocks").
    * - R4
      - After a core reset alone, ``eq_ready`` rises before the configuration
        has crossed from ``pclk``, so the first frame uses reset tables.
@@ -77,7 +79,9 @@ First review
      - The height is derived from the stack plus 5 um clearance north and
        south (about 166 um), and fixed at RTL freeze from measured areas.
      - The CI floorplan check holds every partition and every west, north
-       and east pin above the band.
+       and east pin above the band. The outline derived at RTL freeze is
+       337.8 x 153.6 um (runs record "RTL freeze"), and the slice's whole
+       sign-off passes on it.
    * - R7
      - A table change between a frame's first and feedback pass gives one
        sample LLRs from two tables.
@@ -100,7 +104,9 @@ First review
      - minor
      - A 10% cell derate on the SRAM instances in both modes and 240 ps of
        access in the budgets.
-     - Sign-off's sdc check in every early run, on every level.
+     - Sign-off's sdc check in every early run, on every level, and its
+       slack and sdc checks in the whole runs of every level (runs record
+       "IR drop and partition clocks").
 
 Second review
 -------------

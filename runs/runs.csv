@@ -11,3 +11,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 005,lane,sign-off PASS,67bc646,+94.9,0,+3.3,0,0,50.0,8880,005-reset-bypass-and-lane-pass.rst
 006,exchange,sign-off OPEN (ir),b549dfd,+72.1,0,+3.1,0,0,45.9,21247,006-exchange-record.rst
 007,slice,sign-off OPEN (ir levels record),c2031d8,+92.1,0,+4.6,0,0,67.0,16886,007-slice-whole-run.rst
+008,exchange,sign-off PASS,073df94,+49.1,0,+3.3,0,0,45.7,23757,008-ir-and-clock-balance.rst
+008,slice,sign-off PASS,fedfec4,+136.9,0,+5.3,0,0,67.0,16955,008-ir-and-clock-balance.rst
+009,slice,RTL freeze,67bc646,,,,,,,,009-rtl-freeze.rst

@@ -25,3 +25,17 @@ lane,setup_slack_ns,0.094914
 lane,synth_cells,7857
 lane,timed_endpoints,8428
 lane,wire_length_um,48002.1
+slice-base,bench_samples_per_cycle,2
+slice-base,cell_area_um2,1762.63
+slice-base,core_area_um2,50843
+slice-base,die_area_um2,51899.9
+slice-base,excepted_endpoints,704
+slice-base,exceptions,8
+slice-base,hold_slack_ns,0.005264
+slice-base,max_delays_ns,4.941
+slice-base,period_ns,0.941
+slice-base,power_mw,201.523
+slice-base,setup_slack_ns,0.136866
+slice-base,synth_cells,3956
+slice-base,timed_endpoints,10634
+slice-base,wire_length_um,386923

@@ -12,39 +12,37 @@ feedthrough.
 ![Slice after routing](doc/images/slice.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings are in
-[doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the review findings are in
+[doc/design_review.rst](doc/design_review.rst), and the hand-off is described
+in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is not signed off. The RTL and the testbench are complete at full
-size, and every level of the base revision is routed to GDS on an outline
-derived from its measured area. The lane is signed off (SIGNOFF PASS, runs
-record "Reset bypass removed, lane signed off"). The exchange and the slice
-end SIGNOFF OPEN on their static IR drop (and the slice on its levels and
-record items), runs records "Exchange figures recorded" and "Whole sign-off
-of the slice". RTL freeze is not declared, and the reduced revision is not
-built. The figures
-below come from the whole sign-off runs at commit a67c30a ("First routed pass
-of every level"), and for the slice from its rebuild at commit 67bc646,
-unless the row names another run.
+The base revision is signed off: every level ends SIGNOFF PASS in its whole
+sign-off run (lane at commit 67bc646, exchange at 073df94, slice at fedfec4;
+runs records "Reset bypass removed, lane signed off" and "IR drop and
+partition clocks"). The RTL is frozen at commit 67bc646 (runs record "RTL
+freeze"). The reduced revision is not built yet. The figures below come from
+those runs, and from `make checks` on their signed-off layouts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +72.1 ps, slice +92.1 ps | sign-off slack |
-| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.1 ps, slice +4.6 ps | sign-off slack |
+| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +49.1 ps, slice +136.9 ps; flat +94.9 ps | sign-off slack; `make check-flat-timing` |
+| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.3 ps, slice +5.3 ps; flat +3.3 ps | sign-off slack; `make check-flat-timing` |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | testbench run `test=workload` |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | `make check-latency` |
-| SLVT share | <= 35% of cells | 0.6% overall | `make check-vt` |
-| Utilization, lane / exchange | 52% / 46% | 50.0% / 45.9% | sign-off placement |
-| Channels between partitions | <= 12 um | 10.2 and 10.4 um | slice floorplan, checked by `make floorplan-check` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.68%, slice 7.84% | sign-off ir |
+| SLVT share | <= 35% of cells | 0.6% overall, 1.2% at most in a level | `make check-vt` |
+| Utilization, lane / exchange | 52% / 46% | 50.0% / 45.7% | `make check-layout` |
+| Channels between partitions | <= 12 um | 10.2 to 10.4 um | `make check-layout` |
+| Clock means across partitions | within 25 ps | 24.0 ps at SS, 13.8 ps at FF | `make check-clock-skew` |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.31%, slice 1.95% | sign-off ir |
 | DRC beyond a stock block, LVS | none, clean | 0 and clean at every level (slice DRC on 109 of 544 windows) | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 28/30 and 20/20 | sign-off coverage, mutants at the slice |
-| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 21,247 placed, 3,952 synthesized | sign-off placement, synthesis |
+| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 20,823 / 12,254 routed, without taps and fill | `make check-vt` |
 
-Open items are listed with their figures in [signoff/pending](signoff/pending)
-and described in the records under [runs/](runs/).
+No sign-off item is open ([signoff/pending](signoff/pending) is empty). The
+known weaknesses, such as the two surviving mutants and the 1 ps left on the
+clock means at SS, are described in the records under [runs/](runs/).
 
 ## Tools
 
@@ -68,4 +66,5 @@ under /var/cache, or let make create it as a plain folder.
 | `make checks` | the project's own checks, each with its bad input |
 | `make sim` | the testbench in the simulator, one run for each entry of `designs/slice.json` |
 | `make early` | the early sign-off of every level |
-| `make signoff` | the whole sign-off of every level, one at a time |
+| `make` or `make handoff` | every level rebuilt to GDS, and its views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) collected in `build/handoff/base` |
+| `make signoff` | every level rebuilt to GDS and its whole sign-off, one level at a time, then `make checks` on the signed-off layouts |
