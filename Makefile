@@ -144,7 +144,8 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
 CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
-  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad
+  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
+  check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
 ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,mutants
