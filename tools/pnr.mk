@@ -16,7 +16,9 @@ level_lefs = $(KIT_LEFS) $(if $(filter lane,$(1)),$(KIT_LEF)/fakeram7_256x32.lef
   $(if $(filter exchange,$(1)),$(KIT_LEF)/fakeregfile_128x64.lef) \
   $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block).lef))
 
-pnr_dir = $(BUILD)/$(1)/pnr
+# The slice is built in a folder for each revision, from the one netlist
+pnr_dir = $(BUILD)/$(1)$(if $(filter slice,$(1)),-$(SLICE_REVISION))/pnr
+BASE_PINS := $(BUILD)/slice-base/pnr/reports/pins.txt
 PNR_PREVIOUS_pdn := floorplan
 PNR_PREVIOUS_scan := pdn
 PNR_PREVIOUS_place := scan
@@ -30,13 +32,13 @@ PNR_TREE_OPTIONS := -max_skew 20
 abstract_files = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block).lef $(foreach corner,ss tt ff,$(BUILD)/$(block)/pnr/abstract/$(block)_$(corner).lib))
 
 # Environment of a stage run
-pnr_env = PNR_LEVEL=$(1) PNR_OUT=$(call pnr_dir,$(1)) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
+pnr_env = PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$(1)) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
   PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS) PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
 
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
-$(call pnr_dir,$(1))/$(2).sha: FORCE $(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $(if $(filter slice,$(1)),$(abstract_files))
-	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(wildcard flow/common/*.tcl) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(if $(filter slice,$(1)),$(abstract_files)),$$(PNR_STAGE_RUN))
+$(call pnr_dir,$(1))/$(2).sha: FORCE $(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS)))
+	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(wildcard flow/common/*.tcl) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
 
 $(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).sha
 	@echo "pnr: $(1) $(2)"
@@ -50,9 +52,15 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rules,$(level),$(stage),$(PNR_PREVIOUS_$(stage))))))
 
+# The reduced revision takes its pins from the base revision's floorplan
+ifeq ($(SLICE_REVISION),reduced)
+$(BASE_PINS):
+	$(MAKE) --no-print-directory SLICE_REVISION=base floorplan-slice
+endif
+
 # Abstract views of a finished partition, each in a session of its own
 define pnr_abstract_rules
-$(BUILD)/$(1)/pnr/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/pnr/abstract/$(1)_$(corner).lib $(BUILD)/$(1)/pnr/abstract/$(1)_$(corner)_clock.txt) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl constraints/$(1).func.sdc
+$(call pnr_dir,$(1))/abstract/$(1).lef $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl constraints/$(1).func.sdc
 	@echo "pnr: $(1) abstract"
 	@mkdir -p $(call pnr_dir,$(1))/logs
 	$(call pnr_env,$(1)) PNR_VIEW=lef PNR_CORNERS=ss $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_lef.log
@@ -60,7 +68,7 @@ $(BUILD)/$(1)/pnr/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/pnr/
 	$(call pnr_env,$(1)) PNR_VIEW=tt PNR_CORNERS=tt $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_tt.log
 	$(call pnr_env,$(1)) PNR_VIEW=ff PNR_CORNERS=ff $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_ff.log
 
-abstract-$(1): $(BUILD)/$(1)/pnr/abstract/$(1).lef
+abstract-$(1): $(call pnr_dir,$(1))/abstract/$(1).lef
 .PHONY: abstract-$(1)
 endef
 
@@ -94,7 +102,7 @@ $(call pnr_dir,$(1))/finish.png: $(call pnr_dir,$(1))/finish.odb scripts/layout_
 picture-$(1): $(call pnr_dir,$(1))/finish.png $(if $(filter slice,$(1)),$(call pnr_dir,$(1))/finish_small.png)
 
 floorplan-check-$(1): $(call pnr_dir,$(1))/finish.odb
-	CHECK_LEVEL=$(1) CHECK_DEF=$(call pnr_dir,$(1))/finish.def CHECK_CHAINS=$(call pnr_dir,$(1))/reports/scan_chains.txt \
+	PNR_REVISION=$(SLICE_REVISION) CHECK_LEVEL=$(1) CHECK_DEF=$(call pnr_dir,$(1))/finish.def CHECK_CHAINS=$(call pnr_dir,$(1))/reports/scan_chains.txt \
 	  CHECK_LEFS="$(call level_lefs,$(1))" $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl
 
 .PHONY: gds-$(1) picture-$(1) floorplan-check-$(1)
