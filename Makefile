@@ -9,6 +9,7 @@ BUILD := build
 PYTHON := python3
 LEVELS := lane exchange slice
 BLOCKS := lane exchange
+SLICE_REVISION ?= base
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -111,12 +112,11 @@ signoff:
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || exit 1; done
 	$(MAKE) --no-print-directory checks
 
-signoff-lane: gds-lane
-signoff-exchange: gds-exchange
-signoff-slice: gds-slice
-
-signoff-%:
-	signoff run signoff/$*.toml
+define signoff_rules
+signoff-$(1): gds-$(1)
+	signoff run signoff/$(1).toml $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # Hand-off views of every level: GDS, abstract, timing views by corner,
 # netlist, parasitics and constraints, with their checksums

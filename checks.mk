@@ -12,15 +12,14 @@ OPEN_ROAD ?= openroad
 
 # Sign-off run names. A level is checked on the final layout of its whole
 # sign-off run, else on the physical flow's finished one, else on the placed one.
-SLICE_REVISION ?= base
 SIGNOFF_NAME_lane := lane
 SIGNOFF_NAME_exchange := exchange
 SIGNOFF_NAME_slice := slice-$(SLICE_REVISION)
 final_netlist = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/layout/final.v
 final_def = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/layout/final.def
-finish_dir = $(BUILD)/$(1)/pnr
-check_netlist = $(firstword $(wildcard $(call final_netlist,$(1)) $(call finish_dir,$(1))/finish.v $(BUILD)/$(1)/pnr/place.v) $(BUILD)/$(1)/synth/synth.v)
-check_def = $(firstword $(wildcard $(call final_def,$(1)) $(call finish_dir,$(1))/finish.def) $(BUILD)/$(1)/pnr/place.def)
+finish_dir = $(call pnr_dir,$(1))
+check_netlist = $(firstword $(wildcard $(call final_netlist,$(1)) $(call finish_dir,$(1))/finish.v $(call pnr_dir,$(1))/place.v) $(BUILD)/$(1)/synth/synth.v)
+check_def = $(firstword $(wildcard $(call final_def,$(1)) $(call finish_dir,$(1))/finish.def) $(call pnr_dir,$(1))/place.def)
 TOP_lane := dmp_lane
 TOP_exchange := dmp_exchange
 TOP_slice := dmp_slice
@@ -46,7 +45,7 @@ $(CHECK_CELLS_DIR)/SL_%.v: $(KIT_STDCELL)/%.v
 
 # Scan shift
 
-scan_report = $(BUILD)/$(1)/pnr/reports/scan_chains.txt
+scan_report = $(call pnr_dir,$(1))/reports/scan_chains.txt
 SCAN_CLOCKS_lane := --clock clk
 SCAN_CLOCKS_exchange := --clock clk
 SCAN_CLOCKS_slice := --clock clk --clock pclk
@@ -91,7 +90,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -181,7 +180,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 check-layout: $(addprefix check-layout-,$(LEVELS))
 
 # Both bad layouts must fail: a crowded lane with a wire above M5, and a top with a wide channel and a wire on M8
-check-layout-bad:
+check-layout-bad: $(foreach block,$(BLOCKS),$(call pnr_dir,$(block))/abstract/$(block).lef)
 	$(call expect_failure,$@,$(call layout_check,lane,$(CHECK_CASES)/lane_crowded.def),$(CHECKS_DIR)/layout_bad/lane.log,FAIL utilization .* over the limit)
 	@grep -q 'FAIL .* reach above M5' $(CHECKS_DIR)/layout_bad/lane.log || { echo "$@: no layer fault found in the crowded lane"; exit 1; }
 	$(call expect_failure,$@,$(call layout_check,slice,$(CHECK_CASES)/slice_wide_channel.def),$(CHECKS_DIR)/layout_bad/slice.log,FAIL channel .* over the limit)
@@ -279,10 +278,33 @@ check-clock-skew-bad:
 
 .PHONY: check-clock-skew check-clock-skew-bad
 
+# Pins, tracks, rows and partitions of the reduced revision against the base
+
+revision_def = $(firstword $(wildcard $(BUILD)/signoff/slice-$(1)/layout/final.def) $(BUILD)/slice-$(1)/pnr/finish.def)
+PIN_SHIFT := 12.42
+PIN_MARGIN := 1.08
+pin_compare = $(PYTHON) $(CHECK_SCRIPTS)/pin_compare.py --base $(1) --reduced $(2) --shift $(PIN_SHIFT) --margin $(PIN_MARGIN)
+
+check-pins:
+	$(call tool_check,pins,$(call pin_compare,$(call revision_def,base),$(call revision_def,reduced)),$(CHECKS_DIR)/pins/check.log)
+
+# The check must fail on a reduced layout with one west pin moved, as the case file gives
+PIN_BAD_CASE := $(CHECK_CASES)/pin_moved.txt
+PIN_BAD_NAME = $(shell sed -n 's/^pin *//p' $(PIN_BAD_CASE))
+PIN_BAD_DX = $(shell sed -n 's/^dx_um *//p' $(PIN_BAD_CASE))
+
+check-pins-bad:
+	@mkdir -p $(CHECKS_DIR)/pins_bad
+	$(PYTHON) $(CHECK_SCRIPTS)/pin_compare.py move --def $(call revision_def,reduced) --pin '$(PIN_BAD_NAME)' \
+	  --dx $(PIN_BAD_DX) --out $(CHECKS_DIR)/pins_bad/reduced_moved.def
+	$(call expect_failure,$@,$(call pin_compare,$(call revision_def,base),$(CHECKS_DIR)/pins_bad/reduced_moved.def),$(CHECKS_DIR)/pins_bad/check.log,pins: FAIL pin $(subst [,\[,$(subst ],\],$(PIN_BAD_NAME))) at)
+
+.PHONY: check-pins check-pins-bad
+
 # All checks, and the bad inputs that each must fail on
 
-CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew
-CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins
+CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad
 
 checks:
 	@passed=0; failed=0; \

@@ -263,7 +263,8 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set cy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      set gaps [dict create left $cx right [expr {[lindex $die_area 2] - $cx}] bottom $cy top [expr {[lindex $die_area 3] - $cy}]]
+      set gaps [dict create left [expr {$cx - [lindex $die_area 0]}] right [expr {[lindex $die_area 2] - $cx}] \
+        bottom [expr {$cy - [lindex $die_area 1]}] top [expr {[lindex $die_area 3] - $cy}]]
       set side [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
       set along [expr {$side in {left right} ? $cy : $cx}]
       set layers [expr {$side in {left right} ? $pin_hor_layers : $pin_ver_layers}]

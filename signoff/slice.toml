@@ -1,6 +1,6 @@
 # Demapper slice, top level
 
-include = "signoff/slice.limits.toml"
+include = ["signoff/slice.limits.toml", "signoff/slice-$revision.power.toml"]
 name = "slice-$revision"
 design = "designs/slice.json"
 
@@ -9,8 +9,8 @@ revision = "base"
 
 [files]
 synth = "build/slice/synth/synth.v"
-def = "build/slice/pnr/finish.def"
-gds = "build/slice/pnr/finish.gds"
+def = "build/slice-$revision/pnr/finish.def"
+gds = "build/slice-$revision/pnr/finish.gds"
 
 # Hardened partitions, with the physical flow's abstracts
 [[macro]]
@@ -37,63 +37,6 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/macros/fakeregfile_128x64.sv"]
-
-# Flip-chip bumps, 40 um apart on each rail from the north-west corner, VSS
-# 20 um east of VDD. Each bump feeds the M9 strap of its rail under its 16 um
-# pad at three points; the partitions are fed at their block pins.
-[power]
-sources.VDD = [
-  ["M9", 13.08, 125.63], ["M9", 13.08, 133.63], ["M9", 13.08, 141.63], ["M9", 53.08, 125.63],
-  ["M9", 53.08, 133.63], ["M9", 53.08, 141.63], ["M9", 93.08, 125.63], ["M9", 93.08, 133.63],
-  ["M9", 93.08, 141.63], ["M9", 133.08, 125.63], ["M9", 133.08, 133.63], ["M9", 133.08, 141.63],
-  ["M9", 173.08, 125.63], ["M9", 173.08, 133.63], ["M9", 173.08, 141.63], ["M9", 213.08, 125.63],
-  ["M9", 213.08, 133.63], ["M9", 213.08, 141.63], ["M9", 253.08, 125.63], ["M9", 253.08, 133.63],
-  ["M9", 253.08, 141.63], ["M9", 293.08, 125.63], ["M9", 293.08, 133.63], ["M9", 293.08, 141.63],
-  ["M9", 13.08, 85.63], ["M9", 13.08, 93.63], ["M9", 13.08, 101.63], ["M9", 53.08, 85.63],
-  ["M9", 53.08, 93.63], ["M9", 53.08, 101.63], ["M9", 93.08, 85.63], ["M9", 93.08, 93.63],
-  ["M9", 93.08, 101.63], ["M9", 133.08, 85.63], ["M9", 133.08, 93.63], ["M9", 133.08, 101.63],
-  ["M9", 173.08, 85.63], ["M9", 173.08, 93.63], ["M9", 173.08, 101.63], ["M9", 213.08, 85.63],
-  ["M9", 213.08, 93.63], ["M9", 213.08, 101.63], ["M9", 253.08, 85.63], ["M9", 253.08, 93.63],
-  ["M9", 253.08, 101.63], ["M9", 293.08, 85.63], ["M9", 293.08, 93.63], ["M9", 293.08, 101.63],
-  ["M9", 13.08, 45.63], ["M9", 13.08, 53.63], ["M9", 13.08, 61.63], ["M9", 53.08, 45.63],
-  ["M9", 53.08, 53.63], ["M9", 53.08, 61.63], ["M9", 93.08, 45.63], ["M9", 93.08, 53.63],
-  ["M9", 93.08, 61.63], ["M9", 133.08, 45.63], ["M9", 133.08, 53.63], ["M9", 133.08, 61.63],
-  ["M9", 173.08, 45.63], ["M9", 173.08, 53.63], ["M9", 173.08, 61.63], ["M9", 213.08, 45.63],
-  ["M9", 213.08, 53.63], ["M9", 213.08, 61.63], ["M9", 253.08, 45.63], ["M9", 253.08, 53.63],
-  ["M9", 253.08, 61.63], ["M9", 293.08, 45.63], ["M9", 293.08, 53.63], ["M9", 293.08, 61.63],
-  ["M9", 13.08, 5.63], ["M9", 13.08, 13.63], ["M9", 13.08, 21.63], ["M9", 53.08, 5.63],
-  ["M9", 53.08, 13.63], ["M9", 53.08, 21.63], ["M9", 93.08, 5.63], ["M9", 93.08, 13.63],
-  ["M9", 93.08, 21.63], ["M9", 133.08, 5.63], ["M9", 133.08, 13.63], ["M9", 133.08, 21.63],
-  ["M9", 173.08, 5.63], ["M9", 173.08, 13.63], ["M9", 173.08, 21.63], ["M9", 213.08, 5.63],
-  ["M9", 213.08, 13.63], ["M9", 213.08, 21.63], ["M9", 253.08, 5.63], ["M9", 253.08, 13.63],
-  ["M9", 253.08, 21.63], ["M9", 293.08, 5.63], ["M9", 293.08, 13.63], ["M9", 293.08, 21.63],
-]
-sources.VSS = [
-  ["M9", 43.08, 125.63], ["M9", 43.08, 133.63], ["M9", 43.08, 141.63], ["M9", 83.08, 125.63],
-  ["M9", 83.08, 133.63], ["M9", 83.08, 141.63], ["M9", 123.08, 125.63], ["M9", 123.08, 133.63],
-  ["M9", 123.08, 141.63], ["M9", 163.08, 125.63], ["M9", 163.08, 133.63], ["M9", 163.08, 141.63],
-  ["M9", 203.08, 125.63], ["M9", 203.08, 133.63], ["M9", 203.08, 141.63], ["M9", 243.08, 125.63],
-  ["M9", 243.08, 133.63], ["M9", 243.08, 141.63], ["M9", 283.08, 125.63], ["M9", 283.08, 133.63],
-  ["M9", 283.08, 141.63], ["M9", 323.08, 125.63], ["M9", 323.08, 133.63], ["M9", 323.08, 141.63],
-  ["M9", 43.08, 85.63], ["M9", 43.08, 93.63], ["M9", 43.08, 101.63], ["M9", 83.08, 85.63],
-  ["M9", 83.08, 93.63], ["M9", 83.08, 101.63], ["M9", 123.08, 85.63], ["M9", 123.08, 93.63],
-  ["M9", 123.08, 101.63], ["M9", 163.08, 85.63], ["M9", 163.08, 93.63], ["M9", 163.08, 101.63],
-  ["M9", 203.08, 85.63], ["M9", 203.08, 93.63], ["M9", 203.08, 101.63], ["M9", 243.08, 85.63],
-  ["M9", 243.08, 93.63], ["M9", 243.08, 101.63], ["M9", 283.08, 85.63], ["M9", 283.08, 93.63],
-  ["M9", 283.08, 101.63], ["M9", 323.08, 85.63], ["M9", 323.08, 93.63], ["M9", 323.08, 101.63],
-  ["M9", 43.08, 45.63], ["M9", 43.08, 53.63], ["M9", 43.08, 61.63], ["M9", 83.08, 45.63],
-  ["M9", 83.08, 53.63], ["M9", 83.08, 61.63], ["M9", 123.08, 45.63], ["M9", 123.08, 53.63],
-  ["M9", 123.08, 61.63], ["M9", 163.08, 45.63], ["M9", 163.08, 53.63], ["M9", 163.08, 61.63],
-  ["M9", 203.08, 45.63], ["M9", 203.08, 53.63], ["M9", 203.08, 61.63], ["M9", 243.08, 45.63],
-  ["M9", 243.08, 53.63], ["M9", 243.08, 61.63], ["M9", 283.08, 45.63], ["M9", 283.08, 53.63],
-  ["M9", 283.08, 61.63], ["M9", 323.08, 45.63], ["M9", 323.08, 53.63], ["M9", 323.08, 61.63],
-  ["M9", 43.08, 5.63], ["M9", 43.08, 13.63], ["M9", 43.08, 21.63], ["M9", 83.08, 5.63],
-  ["M9", 83.08, 13.63], ["M9", 83.08, 21.63], ["M9", 123.08, 5.63], ["M9", 123.08, 13.63],
-  ["M9", 123.08, 21.63], ["M9", 163.08, 5.63], ["M9", 163.08, 13.63], ["M9", 163.08, 21.63],
-  ["M9", 203.08, 5.63], ["M9", 203.08, 13.63], ["M9", 203.08, 21.63], ["M9", 243.08, 5.63],
-  ["M9", 243.08, 13.63], ["M9", 243.08, 21.63], ["M9", 283.08, 5.63], ["M9", 283.08, 13.63],
-  ["M9", 283.08, 21.63], ["M9", 323.08, 5.63], ["M9", 323.08, 13.63], ["M9", 323.08, 21.63],
-]
 
 [[mode]]
 name = "func"

@@ -5,14 +5,26 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Offset of a horizontal strap from the core's lower edge, so that it lies
+# where it lies in the base revision
+proc horizontal_offset {offset pitch} {
+  set shifted [expr {fmod($offset - $::die_shift, $pitch)}]
+  if {$shifted < 0} {
+    set shifted [expr {$shifted + $pitch}]
+  }
+  return [format %.4f $shifted]
+}
+
 # Rails on M1 and M2, straps on M5 outside the partitions, M6 and M7, mesh on M8 and M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch \
+  -offset [horizontal_offset 2.0 $m6_strap_pitch]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $m7_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
+  -offset [horizontal_offset 2.0 $mesh_pitch]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -32,15 +32,18 @@ fence_cells lane_channel $lane_channel $channel_registers
 fence_cells sequencer $sequencer_region $sequencer_cells
 fence_cells north_east $north_east_region $north_east_cells
 
-# Keep the south band free of logic: an exclusive region whose only members are its taps
-set band_region [odb::dbRegion_create $block south_band]
-$band_region setRegionType EXCLUSIVE
-odb::dbBox_create $band_region [ord::microns_to_dbu [lindex $core_area 0]] [ord::microns_to_dbu [lindex $core_area 1]] \
-  [ord::microns_to_dbu [lindex $core_area 2]] [ord::microns_to_dbu $south_band_top]
-set band_group [odb::dbGroup_create $band_region south_band]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP} && [ord::dbu_to_microns [[$inst getBBox] yMin]] < $south_band_top} {
-    $band_group addInst $inst
+# Keep the south band free of logic: an exclusive region whose only members
+# are its taps. The reduced revision has no band.
+if {[lindex $core_area 1] < $south_band_top} {
+  set band_region [odb::dbRegion_create $block south_band]
+  $band_region setRegionType EXCLUSIVE
+  odb::dbBox_create $band_region [ord::microns_to_dbu [lindex $core_area 0]] [ord::microns_to_dbu [lindex $core_area 1]] \
+    [ord::microns_to_dbu [lindex $core_area 2]] [ord::microns_to_dbu $south_band_top]
+  set band_group [odb::dbGroup_create $band_region south_band]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP} && [ord::dbu_to_microns [[$inst getBBox] yMin]] < $south_band_top} {
+      $band_group addInst $inst
+    }
   }
 }
 

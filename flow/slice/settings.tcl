@@ -4,10 +4,28 @@ set top_module dmp_slice
 set level_macros {}
 set level_blocks {lane exchange}
 
-# Floorplan: die at 2.2 to 1, the south band 8% of the height, rounded up to a row
-set die_area {0 0 337.824 153.63}
-set core_area {1.08 1.08 336.744 152.55}
+# Floorplan: die at 2.2 to 1, the south band 8% of the height, rounded up to a
+# row. The reduced revision loses the band and keeps the base coordinates, so
+# its die starts at the band's top.
+set revision base
+if {[info exists ::env(PNR_REVISION)]} {
+  set revision $::env(PNR_REVISION)
+}
 set south_band_top 12.42
+if {$revision eq "base"} {
+  set die_area {0 0 337.824 153.63}
+  set core_area {1.08 1.08 336.744 152.55}
+} elseif {$revision eq "reduced"} {
+  set die_area [list 0 $south_band_top 337.824 153.63]
+  set core_area [list 1.08 [expr {$south_band_top + 1.08}] 336.744 152.55]
+} else {
+  error "unknown revision $revision"
+}
+
+# Shift of the die's lower edge from the base revision, which the tracks,
+# horizontal straps and south pins of the reduced revision make up for
+set base_origin_y 0.0
+set die_shift [expr {[lindex $die_area 1] - $base_origin_y}]
 
 # Partitions: lower left corners on the pin tracks of M4 to M6 (x in 0.432 um, y in 0.192 um steps)
 set partitions {
