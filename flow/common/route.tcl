@@ -69,6 +69,14 @@ proc repair_routed {} {
     repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
   }
   buffer_logic_ports $::hold_buffer {clk pclk scan_en scan_mode}
+
+  # Repair slew and load on extracted wires with the scan ports free. Under
+  # their case analysis the scan enable tree carries no transition, and a
+  # rebuffered branch of it drove 54 enables at 0.41 ns unseen.
+  unset_case_analysis [get_ports -quiet {scan_en scan_mode}]
+  repair_design
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
