@@ -106,11 +106,14 @@ early-%: synth-%
 validate:
 	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))); do signoff validate $$config; done
 
-# Whole runs, one at a time, each on its level rebuilt to GDS, then the
-# project's own checks on the signed-off layouts
+# Whole runs, one at a time, each on its level rebuilt to GDS, the slice in
+# both revisions, then the project's own checks on the signed-off layouts
 signoff:
-	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || exit 1; done
+	@for level in $(BLOCKS); do $(MAKE) --no-print-directory signoff-$$level || exit 1; done
+	@for revision in base reduced; do $(MAKE) --no-print-directory SLICE_REVISION=$$revision signoff-slice || exit 1; done
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing
+	@for revision in base reduced; do $(MAKE) --no-print-directory SLICE_REVISION=$$revision handoff handoff-reports || exit 1; done
 
 define signoff_rules
 signoff-$(1): gds-$(1)
@@ -125,7 +128,9 @@ handoff_files = $(call pnr_dir,$(1))/finish.gds $(call pnr_dir,$(1))/abstract/$(
   $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) \
   $(call pnr_dir,$(1))/finish.v $(call pnr_dir,$(1))/finish.spef
 
-all: handoff
+all:
+	$(MAKE) --no-print-directory SLICE_REVISION=base handoff
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff
 
 $(BUILD)/%/pnr/finish.v $(BUILD)/%/pnr/finish.spef: $(BUILD)/%/pnr/finish.odb
 	@test -s $@
@@ -138,6 +143,22 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@cp constraints/*.sdc $(HANDOFF)/constraints/
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+
+# Sign-off reports for the hand-off: each level's report, its IR logs and its
+# setup and hold reports by mode and corner, from the last whole runs
+HANDOFF_RUNS = lane exchange slice-$(SLICE_REVISION)
+
+handoff-reports:
+	@for run in $(HANDOFF_RUNS); do \
+	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
+	  test -s $$source/report.json || { echo "handoff: FAIL no whole sign-off run of $$run in $$source"; exit 1; }; \
+	  mkdir -p $$target; cp $$source/report.json $$target/; cp $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
+	  for report in $$source/timing/*/*/setup.rpt $$source/timing/*/*/hold.rpt; do \
+	    name=$$(echo $${report#$$source/timing/} | tr / _); cp $$report $$target/$$name; \
+	  done; \
+	done
+	@cp runs/runs.csv runs/signoff.csv $(HANDOFF)/reports/
+	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports"
 
 # Continuous integration
 
@@ -172,4 +193,4 @@ clean:
 
 FORCE:
 
-.PHONY: all handoff help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE
+.PHONY: all handoff handoff-reports help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE

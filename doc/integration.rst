@@ -1,9 +1,11 @@
 Integrating the demapper slice
 ==============================
 
-The slice is delivered as a hardened block of 337.824 x 153.63 um for the
-base revision, with its own power grid up to M9, its signal routing up to M7
-and its pins on the die edges. You place 64 copies of it in the DSP and feed
+The slice is delivered as a hardened block in two revisions, the base
+revision of 337.824 x 153.63 um and the reduced revision of 337.824 x 141.21
+um, whose south edge lies 12.42 um higher in the same coordinates. Each has
+its own power grid up to M9, its signal routing up to M7 and its pins on the
+die edges. You place 64 copies of it in the DSP and feed
 each copy from the flip-chip bumps above it. This guide covers what you
 receive, how the block is placed, powered and clocked, and what its timing
 views assume. The ports and registers are described in the interface
@@ -12,10 +14,13 @@ document, and the internal design in the specification.
 Views
 -----
 
-``make handoff`` (also the default target of ``make``) rebuilds every level
-and collects its views in ``build/handoff/base/``, with a ``SHA256SUMS`` file
-over them. Each level (``lane``, ``exchange`` and ``slice``) contributes the
-files below. The slice's GDS contains the partitions' layouts. The kit's
+``make`` rebuilds every level and collects its views in
+``build/handoff/base/`` and ``build/handoff/reduced/``, with a ``SHA256SUMS``
+file in each (``make SLICE_REVISION=reduced handoff`` makes one revision).
+Each level (``lane``, ``exchange`` and ``slice``) contributes the files below,
+and the partitions' files are the same in both revisions. ``make signoff``
+adds the sign-off reports under ``reports/``: each level's report, its IR
+logs, its setup and hold reports by mode and corner, and the runs tables. The slice's GDS contains the partitions' layouts. The kit's
 ``fakeram7_256x32`` and ``fakeregfile_128x64`` have no layout and stay black
 boxes in every GDS, as their abstracts.
 
@@ -51,8 +56,10 @@ Every pin lies on the edge named in the interface document. The equalizer
 inputs and ``ft_in`` are on the west edge, the decoder ports and ``ft_out``
 on the east edge, clocks, resets and APB on the north edge and scan on the
 south edge. No west, north or east pin lies in the south band of 12.42 um,
-which the reduced revision removes, and the reduced revision keeps every
-other pin at the same coordinates. Signal wires stay on M2 to M7, so M8 and
+which the reduced revision removes. The reduced revision keeps every west,
+north and east pin, every row and track and both partitions' places at the
+base revision's coordinates, and its scan pins at the same x on its south
+edge, so you can change revisions without moving the neighbours' routes. Signal wires stay on M2 to M7, so M8 and
 above are free over the block apart from its own supply straps.
 
 Power

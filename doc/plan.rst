@@ -596,12 +596,25 @@ The whole bars keep the top's via arrays as wide as its straps.
 Reduced revision
 ----------------
 
-In the reduced revision the south edge moves up by 8% of the height across the
-full width. The reserved band of the base revision holds only top-level decap,
-spare cells and the escapes of the scan pins. The lane layout is reused
-unchanged, and the exchange and top are laid out again from the same netlists
-at the same utilization and channel limit. The reduced die keeps the base
-revision's coordinates, and builds its rows and tracks from the base origin
-with explicit offsets, so every remaining row, track, pin and lane instance
-keeps its exact position. Scan pins keep their x positions on the new south
-edge.
+In the reduced revision the south edge moves up by the south band, 12.42 um
+(8% of the height, rounded up to a row), across the full width, so the die is
+337.824 x 141.21 um. In the base revision the band holds only taps, fill and
+the escapes of the scan pins, so the reduced revision loses nothing that the
+netlist needs. The lanes and the exchange lie above the band, so both are
+reused unchanged with the same GDS, and only the top is laid out again, from
+the same netlist and with the same channels.
+
+The reduced die keeps the base revision's coordinates, with its lower edge at
+y = 12.42 um. Its rows start from the base origin. The tracks of every layer
+are laid with their offsets taken back by the shift, so that they fall where
+the base revision's fall, and the horizontal straps keep their base
+positions. Every west, north and east pin is copied from the base revision's
+pin list, and the scan pins keep their x positions on the new south edge. The
+bumps keep their places from the north-west corner, and the 8 feed points of
+each rail that fall below the new edge are dropped.
+
+The pin comparison (``make check-pins``) reads both revisions' DEFs and fails
+unless the die, the rows of the reduced core, the tracks of every layer, every
+pin and every partition match. Tracks within one pitch above the new south
+edge are left out, since the tool lays no track whose wire would cross the
+die's edge.
