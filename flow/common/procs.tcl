@@ -188,7 +188,11 @@ proc buffer_logic_ports {master skip} {
     }
     # The port keeps its net, whose name other tools tie to the port, and
     # the pins inside move to a net of their own
+    # Skip names whose instance or net a repair has left behind
     set name port_buffer_[incr ::port_buffer_index]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name port_buffer_[incr ::port_buffer_index]
+    }
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set inner_net [odb::dbNet_create $block ${name}_net]
     set pins [$net getITerms]

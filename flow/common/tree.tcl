@@ -121,12 +121,75 @@ proc mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Delay each partition's clock pin until the mean arrival at its registers,
-# from its abstract's clock file, comes within the tolerance, or within half
-# a delay cell, of the mean arrival at the top's own registers. The tree builder balances a partition
-# by its latest register, which left the partitions' means 40 to 50 ps ahead
-# of the top's.
-proc balance_block_clocks {clock buffer tolerance max_buffers} {
+# Move the leaf buffer of a partition's clock pin up the tree, one level at a
+# time, while the partition's registers are later than the target by more
+# than the tolerance and by more than half the level that the move skips.
+# The buffer that the move bypasses goes once it drives nothing.
+proc advance_block_clock {inst clock internal target tolerance} {
+  set iterm [$inst findITerm $clock]
+  set pin [get_pins [$inst getName]/$clock]
+  set levels 0
+  while {$levels < 4} {
+    set late [expr {[get_property $pin arrival_max_rise] + $internal - $target}]
+    set leaf_net [$iterm getNet]
+    set leaf [net_driver $leaf_net]
+    if {$leaf eq "" || [string match *dbBTerm* $leaf] || [llength [$leaf_net getITerms]] != 2} {
+      break
+    }
+    set leaf_input [[[$leaf getInst] findITerm A] getNet]
+    set upper [net_driver $leaf_input]
+    if {$upper eq "" || [string match *dbBTerm* $upper] || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    set upper_name [[$upper getInst] getName]
+    set skipped [expr {[get_property [get_pins $upper_name/Y] arrival_max_rise] - [get_property [get_pins $upper_name/A] arrival_max_rise]}]
+    if {$late <= max($tolerance, $skipped / 2)} {
+      break
+    }
+    set upper_input [[[$upper getInst] findITerm A] getNet]
+    set leaf_pin [[$leaf getInst] findITerm A]
+    $leaf_pin disconnect
+    $leaf_pin connect $upper_input
+    if {[llength [$leaf_input getITerms]] == 1} {
+      odb::dbInst_destroy [$upper getInst]
+      odb::dbNet_destroy $leaf_input
+    }
+    estimate_parasitics -placement
+    incr levels
+  }
+  return $levels
+}
+
+# Put a buffer of a clock between a partition's clock pin and its net
+proc insert_clock_buffer {inst clock cell location name} {
+  set pin [get_pins [$inst getName]/$clock]
+  set new [insert_buffer -buffer_cell $cell -load_pins $pin -location $location -buffer_name $name -net_name clknet_$name]
+  [[$new findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  return [$new getName]
+}
+
+# Take such a buffer out again and rejoin the pin to the buffer's input net
+proc remove_clock_buffer {inst clock name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set feed [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set block_pin [$inst findITerm $clock]
+  $block_pin disconnect
+  $block_pin connect $feed
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+}
+
+# Bring each partition's clock pin to the mean arrival at the top's own
+# registers: the mean arrival at the partition's registers, from its
+# abstract's clock file, must come within the tolerance of the top's, or as
+# close as a buffer can bring it. A late partition's leaf moves up the tree, and an early
+# one gets buffers, each of the size that leaves the smallest gap. The tree builder balances a partition by its latest
+# register, which left the partitions' means 40 to 50 ps ahead of the top's.
+proc balance_block_clocks {clock buffers tolerance max_buffers} {
   set block [ord::get_db_block]
   set blocks {}
   foreach inst [$block getInsts] {
@@ -161,28 +224,34 @@ proc balance_block_clocks {clock buffer tolerance max_buffers} {
       error "tree: the clock file of $level has no line for $clock"
     }
     set pin [get_pins $name/$clock]
+    set advanced [advance_block_clock $inst $clock $internal $target $tolerance]
     set pin_box [[$inst findITerm $clock] getBBox]
     set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
     set added 0
-    set step 0.0
-    while 1 {
-      set mean [expr {[get_property $pin arrival_max_rise] + $internal}]
-      if {$added == 1} {
-        set step [expr {$mean - $first_mean}]
+    set mean [expr {[get_property $pin arrival_max_rise] + $internal}]
+    while {$target - $mean >= $tolerance && $added < $max_buffers} {
+
+      # Try each delay cell and keep the one that leaves the smallest gap
+      set best ""
+      set best_gap [expr {abs($target - $mean)}]
+      foreach cell $buffers {
+        set trial [insert_clock_buffer $inst $clock $cell $location clkbal_${index}_]
+        set gap [expr {abs($target - [get_property $pin arrival_max_rise] - $internal)}]
+        remove_clock_buffer $inst $clock $trial
+        if {$gap < $best_gap} {
+          set best $cell
+          set best_gap $gap
+        }
       }
-      if {$added == 0} {
-        set first_mean $mean
-      }
-      if {$target - $mean < max($tolerance, $step / 2) || $added == $max_buffers} {
+      if {$best eq ""} {
         break
       }
-      set new [insert_buffer -buffer_cell $buffer -load_pins $pin -location $location \
-        -buffer_name clkbal_${index}_ -net_name clknet_bal_${index}_]
-      [[$new findITerm Y] getNet] setSigType CLOCK
-      estimate_parasitics -placement
+      insert_clock_buffer $inst $clock $best $location clkbal_${index}_
+      set mean [expr {[get_property $pin arrival_max_rise] + $internal}]
       incr added
     }
-    log_step [format "tree: %s gets %d delay buffers, its registers %.1f ps on average against %.1f" $name $added $mean $target]
+    log_step [format "tree: %s moves up %d levels and gets %d delay buffers, its registers %.1f ps on average against %.1f" \
+      $name $advanced $added $mean $target]
     incr index
   }
 }

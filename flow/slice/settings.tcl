@@ -102,8 +102,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 
-# Partition clock pins: clock, delay cell, tolerance in ps, most cells a pin
-set block_clock_balance {clk BUFx4_ASAP7_75t_L 5.0 6}
+# Partition clock pins: clock, delay cells, tolerance in ps, most cells a pin
+set block_clock_balance {
+  clk
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+  5.0 6
+}
 
 # Repair margins in ps
 set setup_margin 10
