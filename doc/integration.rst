@@ -52,6 +52,15 @@ counted into every arc. Your own constraints give the real drivers.
 Placement
 ---------
 
+.. figure:: images/slice.png
+
+   Base revision after routing
+
+.. figure:: images/slice_reduced.png
+
+   Reduced revision after routing, with the same partitions and pins on a die
+   whose south edge lies 12.42 um higher
+
 Every pin lies on the edge named in the interface document. The equalizer
 inputs and ``ft_in`` are on the west edge, the decoder ports and ``ft_out``
 on the east edge, clocks, resets and APB on the north edge and scan on the

@@ -482,10 +482,12 @@ Each partition builds its own tree of ``clk`` from its clock port, and writes
 the mean arrival at its registers and macros beside its timing views. The top
 builds the trees of ``clk`` and ``pclk``. Its tree builder balances a
 partition's clock pin by the latest register in the partition's timing view,
-while the budgets count from the mean arrival. So the top then delays each
-partition's clock pin with buffers until the mean arrival at the partition's
-registers lies within 5 ps, or within half a buffer's delay, of the mean
-arrival at the top's own registers. On the flat slice in ``func``, the mean
+while the budgets count from the mean arrival. So the top then brings the
+mean arrival at each partition's registers to within 5 ps of the mean
+arrival at its own registers, or as near as one buffer can. A late
+partition's leaf buffer moves up the tree, one level at a time, and an early
+partition's pin gets buffers, each of the size (BUFx2 to BUFx8) that leaves
+the smallest gap. On the flat slice in ``func``, the mean
 arrivals of ``clk`` at the top's registers and at each partition copy's must
 lie within 25 ps of each other at SS and at FF.
 

@@ -14,3 +14,5 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 008,exchange,sign-off PASS,073df94,+49.1,0,+3.3,0,0,45.7,23757,008-ir-and-clock-balance.rst
 008,slice,sign-off PASS,fedfec4,+136.9,0,+5.3,0,0,67.0,16955,008-ir-and-clock-balance.rst
 009,slice,RTL freeze,67bc646,,,,,,,,009-rtl-freeze.rst
+010,slice,sign-off PASS (base),b6b475e,+100.0,0,+7.9,0,0,67.2,18483,010-reduced-revision.rst
+010,slice,sign-off PASS (reduced),b6b475e,+75.6,0,+3.7,0,0,72.9,17183,010-reduced-revision.rst

@@ -26,16 +26,30 @@ lane,synth_cells,7857
 lane,timed_endpoints,8428
 lane,wire_length_um,48002.1
 slice-base,bench_samples_per_cycle,2
-slice-base,cell_area_um2,1762.63
+slice-base,cell_area_um2,1860.2
 slice-base,core_area_um2,50843
 slice-base,die_area_um2,51899.9
 slice-base,excepted_endpoints,704
 slice-base,exceptions,8
-slice-base,hold_slack_ns,0.005264
+slice-base,hold_slack_ns,0.007872
 slice-base,max_delays_ns,4.941
 slice-base,period_ns,0.941
-slice-base,power_mw,201.523
-slice-base,setup_slack_ns,0.136866
+slice-base,power_mw,201.981
+slice-base,setup_slack_ns,0.099989
 slice-base,synth_cells,3956
 slice-base,timed_endpoints,10634
-slice-base,wire_length_um,386923
+slice-base,wire_length_um,392361
+slice-reduced,bench_samples_per_cycle,2
+slice-reduced,cell_area_um2,1769.5
+slice-reduced,core_area_um2,46674.1
+slice-reduced,die_area_um2,47704.1
+slice-reduced,excepted_endpoints,704
+slice-reduced,exceptions,8
+slice-reduced,hold_slack_ns,0.003709
+slice-reduced,max_delays_ns,4.941
+slice-reduced,period_ns,0.941
+slice-reduced,power_mw,201.63
+slice-reduced,setup_slack_ns,0.075591
+slice-reduced,synth_cells,3956
+slice-reduced,timed_endpoints,10634
+slice-reduced,wire_length_um,390879

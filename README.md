@@ -18,31 +18,35 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The base revision is signed off: every level ends SIGNOFF PASS in its whole
-sign-off run (lane at commit 67bc646, exchange at 073df94, slice at fedfec4;
-runs records "Reset bypass removed, lane signed off" and "IR drop and
-partition clocks"). The RTL is frozen at commit 67bc646 (runs record "RTL
-freeze"). The reduced revision is not built yet. The figures below come from
-those runs, and from `make checks` on their signed-off layouts.
+Both revisions are signed off: every level ends SIGNOFF PASS in its whole
+sign-off run. The lane (commit 67bc646) and the exchange (commit 073df94) are
+the same layouts in both revisions, and the slice passes in the base and the
+reduced revision at commit b6b475e (runs records "Reset bypass removed, lane
+signed off", "IR drop and partition clocks" and "Reduced revision"). The RTL
+is frozen at commit 67bc646 (runs record "RTL freeze"). The figures below
+come from those runs and from the project's checks on their signed-off
+layouts; where two figures are given for the slice, the first is the base
+revision's and the second the reduced one's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +49.1 ps, slice +136.9 ps; flat +94.9 ps | sign-off slack; `make check-flat-timing` |
-| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.3 ps, slice +5.3 ps; flat +3.3 ps | sign-off slack; `make check-flat-timing` |
+| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +49.1 ps, slice +100.0 / +75.6 ps; flat +91.2 / +80.9 ps | sign-off slack; `make check-flat-timing` |
+| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.3 ps, slice +7.9 / +3.7 ps; flat +3.3 / +3.3 ps | sign-off slack; `make check-flat-timing` |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | testbench run `test=workload` |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | `make check-latency` |
-| SLVT share | <= 35% of cells | 0.6% overall, 1.2% at most in a level | `make check-vt` |
+| SLVT share | <= 35% of cells | 0.6% overall, 1.0% at most in a level | `make check-vt` |
 | Utilization, lane / exchange | 52% / 46% | 50.0% / 45.7% | `make check-layout` |
 | Channels between partitions | <= 12 um | 10.2 to 10.4 um | `make check-layout` |
-| Clock means across partitions | within 25 ps | 24.0 ps at SS, 13.8 ps at FF | `make check-clock-skew` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.31%, slice 1.95% | sign-off ir |
+| Clock means across partitions | within 25 ps | 16.1 / 10.8 ps at SS, 6.7 / 7.6 ps at FF | `make check-clock-skew` |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.31%, slice 1.91% / 2.02% | sign-off ir |
+| Reduced revision | south edge 8% up, pins, tracks and lanes in place | 12.42 um up; 1,733 pins in place, 52 scan pins at the same x | `make check-pins` |
 | DRC beyond a stock block, LVS | none, clean | 0 and clean at every level (slice DRC on 109 of 544 windows) | sign-off drc, lvs |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 28/30 and 20/20 | sign-off coverage, mutants at the slice |
-| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 20,823 / 12,254 routed, without taps and fill | `make check-vt` |
+| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 20,823 / 13,782 and 12,873 routed, without taps and fill | `make check-vt` |
 
 No sign-off item is open ([signoff/pending](signoff/pending) is empty). The
-known weaknesses, such as the two surviving mutants and the 1 ps left on the
-clock means at SS, are described in the records under [runs/](runs/).
+known weaknesses, such as the two surviving mutants, are described in the
+records under [runs/](runs/).
 
 ## Tools
 
