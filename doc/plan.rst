@@ -584,6 +584,9 @@ on the M9 straps under a 16 um pad. The 3% static IR budget is split as 2.5%
 for the top and 0.5% inside each partition, with 4 mW for each
 ``fakeram7_256x32`` and 6 mW for each ``fakeregfile_128x64``. The eight banks
 alone draw 48 mW in the exchange, so the top's straps are denser over it.
+Sign-off adds these figures to the power that the macros' Liberty views give
+at the workload, so every level's drop is judged at 11.9 mW a bank and 7.0 mW
+a store SRAM, more than the figures stated here.
 
 Sign-off's IR solver draws the current of a macro or a partition at the
 middle of each of its supply pin rectangles. A bank's M4 supply bars are 8.3
