@@ -35,11 +35,13 @@ help:
 
 # Synthesis
 
-# Timing views of the hardened blocks, read by the top's synthesis once they exist
-block_views = $(wildcard $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block)_ss.lib))
+# Timing views of the hardened blocks, which the top's synthesis reads. They
+# are built first, so that the top's netlist never depends on the order in
+# which levels were built.
+block_views = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block)_ss.lib)
 
 define synth_rules
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(if $(filter slice,$(1)),$(block_views))
 	$$(call stamp,$$@,tools/synth.tcl designs/$(1).json $$(wildcard constraints/*.sdc) $$(call rtl_files,$(1)) $(if $(filter slice,$(1)),$$(block_views)),$$(SYNTH_RUN))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
