@@ -96,3 +96,18 @@ Weaknesses
   slice GDS files was run.
 - The balance works on the flow's estimates after the tree. Sign-off's
   extraction moves the means by up to about 15 ps.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone. Its first run signed off the
+lane and the exchange but failed the base slice's record check (setup slack
+0.0245 ns against the recorded 0.0999 ns), because the top had been
+synthesized before the partitions' timing views existed (3,944 cells against
+3,956). The top's synthesis now depends on those views (commit f9cb26c). In
+the same clone, from that commit, both slice revisions then ended
+``SIGNOFF PASS`` with their record checks compared, ``make checks`` passed
+16 of 16, and the reduced revision's own checks passed. The 41 hand-off files
+of each revision, GDS included, are byte for byte the ones of the build that
+the records above describe. The two runs took 20 and 30 minutes. The lock
+check was not applicable in the clone, which has no locked copy beside it.
