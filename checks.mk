@@ -179,10 +179,11 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
 check-layout: $(addprefix check-layout-,$(LEVELS))
 
-# Both bad layouts must fail: a crowded lane with a wire above M5, and a top with a wide channel and a wire on M8
+# Every bad layout must fail: a crowded lane with a wire above M5, a loose lane, and a top with a wide channel and a wire on M8
 check-layout-bad: $(foreach block,$(BLOCKS),$(call pnr_dir,$(block))/abstract/$(block).lef)
 	$(call expect_failure,$@,$(call layout_check,lane,$(CHECK_CASES)/lane_crowded.def),$(CHECKS_DIR)/layout_bad/lane.log,FAIL utilization .* over the limit)
 	@grep -q 'FAIL .* reach above M5' $(CHECKS_DIR)/layout_bad/lane.log || { echo "$@: no layer fault found in the crowded lane"; exit 1; }
+	$(call expect_failure,$@,$(call layout_check,lane,$(CHECK_CASES)/lane_loose.def),$(CHECKS_DIR)/layout_bad/lane_loose.log,FAIL utilization .* under the floor)
 	$(call expect_failure,$@,$(call layout_check,slice,$(CHECK_CASES)/slice_wide_channel.def),$(CHECKS_DIR)/layout_bad/slice.log,FAIL channel .* over the limit)
 	@grep -q 'FAIL .* reach above M7' $(CHECKS_DIR)/layout_bad/slice.log || { echo "$@: no layer fault found in the wide-channel top"; exit 1; }
 

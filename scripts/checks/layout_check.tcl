@@ -17,6 +17,7 @@ set def_file [setting LAYOUT_DEF]
 set lef_files [setting LAYOUT_LEFS]
 set top_layer [setting LAYOUT_TOP_LAYER]
 set utilization_limit [setting LAYOUT_UTILIZATION none]
+set utilization_band [setting LAYOUT_UTILIZATION_BAND 1.0]
 set channel_limit [setting LAYOUT_CHANNEL none]
 
 set failures 0
@@ -50,7 +51,8 @@ if {$block eq "NULL"} {
 }
 puts "layout: $level from $def_file, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
-# Utilization of cells, taps and macros over the core, without fill and decap
+# Utilization of cells, taps and macros over the core, without fill and
+# decap, held from one point under the specification's figure up to it
 set core [$block getCoreArea]
 set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 if {$core_um2 <= 0} {
@@ -71,10 +73,13 @@ if {$core_um2 <= 0} {
   set utilization [expr {100.0 * $counted_um2 / $core_um2}]
   set text [format "utilization %.2f%%, %d instances of %.1f um2 over a core of %.1f um2 (%d fill and decap left out)" \
     $utilization $counted $counted_um2 $core_um2 $left_out]
-  if {$utilization <= $utilization_limit} {
-    ok "$text, limit $utilization_limit%"
-  } else {
+  set utilization_floor [expr {$utilization_limit - $utilization_band}]
+  if {$utilization > $utilization_limit} {
     fail "$text, over the limit of $utilization_limit%"
+  } elseif {$utilization < $utilization_floor} {
+    fail "$text, under the floor of $utilization_floor%"
+  } else {
+    ok "$text, within $utilization_floor to $utilization_limit%"
   }
 }
 
