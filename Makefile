@@ -171,7 +171,7 @@ CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
 ci-function:
-	signoff run signoff/slice.toml --only lock,design,bench,mutants
+	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
 
 ci-equiv-lane:
 	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }

@@ -64,7 +64,7 @@ under /var/cache, or let make create it as a plain folder.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench and mutant checks, the lane through placement, equivalence of the placed lane to the RTL, the early sign-off of every level, the floorplan check and the project's own Vt, scan, reset and latency checks with their bad inputs, and the bad inputs of the layout, flat timing and clock skew checks |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the lane through placement, equivalence of the placed lane to the RTL, the early sign-off of every level, the floorplan check and the project's own Vt, scan, reset and latency checks with their bad inputs, and the bad inputs of the layout, flat timing and clock skew checks |
 | `make synth-LEVEL` | synthesis of `lane`, `exchange` or `slice` |
 | `make place`, `make finish`, `make gds` | floorplan, power grid, scan and placement; clock tree, routing and repair; GDS, for every level |
 | `make checks` | the project's own checks, each with its bad input |
