@@ -39,9 +39,10 @@ First review
      - serious
      - The reduced revision keeps the base coordinates and builds rows and
        tracks from the base origin with explicit offsets.
-     - Not built yet: the pin comparison of the two revisions' DEFs, with
-       tracks and lane positions, seen to fail on a DEF with one pin moved by
-       one track.
+     - ``make check-pins`` compares the two revisions' die, rows, tracks,
+       pins and partition places, and fails on its bad case, a pin moved by
+       one track. Tracks within one pitch above the reduced south edge are
+       left out of the comparison.
    * - R3
      - The eight banks draw 48 mW in the exchange's area, so the top's drop
        over the exchange is about 2.8% against a 2% top share.
