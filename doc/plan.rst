@@ -491,6 +491,15 @@ the smallest gap. On the flat slice in ``func``, the mean
 arrivals of ``clk`` at the top's registers and at each partition copy's must
 lie within 25 ps of each other at SS and at FF.
 
+Scan chains are stitched by location after global placement. Once the tree
+stands, the lane and the exchange stitch them again leaf net by leaf net, the
+leaves along a serpentine and the flops of each leaf by nearest neighbour. A
+link inside one leaf shares its whole clock path, so neither branch takes the
+5% derate, and such links had 14 ps or more of hold slack at FF before
+repair. Links between leaves had a median of 4.7 ps, and half of them needed
+hold buffers. The top keeps its order by location, because nine links in ten
+already share a leaf there.
+
 Crossings
 ~~~~~~~~~
 
@@ -511,9 +520,9 @@ The plan's first estimate took 0.14 um2 a cell, 351 um2 for a
 of 105 x 66.5 um, an exchange of about 11,700 um2 and a die of about 366 x
 166 um. The trial netlists came out far smaller than planned (lane 7,859 cells
 against 21,000, exchange 12,419 against 22,500), so the outline is derived
-from the measured areas at the specification's utilizations instead. The
-growth from the clock tree, hold and repair buffers is taken from the first
-routed runs.
+from the routed areas at the specification's utilizations instead. The area
+counts cells, taps and macros after the clock tree, hold and repair buffers,
+without fill and decap, as the layout check counts it.
 
 .. list-table::
    :header-rows: 1
@@ -522,19 +531,21 @@ routed runs.
      - Derivation
      - Value
    * - lane area
-     - 702 um2 SRAMs + 25 um2 taps + 1,372 um2 cells x 1.09 growth
-     - 2,222 um2
+     - routed lane at its first outline, 50.0% of a 4,358.6 um2 core
+     - 2,179 um2
    * - lane core
-     - at least 2,222 / 0.52 = 4,273 um2; height 42 um SRAM + 2 um halo +
-       13 um pin field (120 LLR pins at 0.096 um)
-     - 74.7 x 58.3 um core, 76.9 x 60.5 um die
+     - 2,179 / 0.515 = 4,231 um2 (4,190 to 4,273 um2 for 52% to 51%); height
+       42 um SRAM + 2 um halo + 13 um pin field (120 LLR pins at 0.096 um);
+       0.54 um to the west and east edges and 1.08 um to the north and south
+     - 72.6 x 58.3 um core, 73.656 x 60.48 um die (4,454.7 um2)
    * - exchange area
-     - 5,307 um2 placed + 650 um2 growth, mostly hold buffers on scan paths
-     - 5,950 um2
+     - routed exchange with its chains stitched by clock leaf, 5,670 to
+       5,770 um2 in four trials
+     - 5,745 um2
    * - exchange core
-     - at least 5,950 / 0.46 = 12,935 um2; four upright banks of 8.36 um and
-       five channels of 23.5 um across, two rows of 33.6 um banks
-     - 150.8 x 86.4 um core, 152.9 x 88.6 um die
+     - 5,745 / 0.455 = 12,626 um2; four upright banks of 8.36 um and five
+       channels of 22.5 um across, two rows of 33.6 um banks
+     - 145.8 x 86.4 um core, 147.96 x 88.56 um die (13,103 um2)
    * - lane stack
      - 2 x 60.48 + 10 um channel + 2 x 5 um pin clearance
      - 141.0 um
@@ -545,12 +556,13 @@ routed runs.
      - 0.08 x 153.6, rounded up to a row edge
      - 12.4 um
    * - die width
-     - 5.2 + 2 x 76.9 + 10.4 + 10.4 + 152.9 + 5.2
-     - 337.8 um (2.2 : 1)
+     - 5.184 + 2 x 73.656 + 10.584 + 10.584 + 147.96 + 5.184, with every
+       partition's corner on the 0.432 um grid of the pin tracks
+     - 326.808 um (2.13 : 1, 50,208 um2)
 
 The lanes form a 2 by 2 block on the west side, XI and XQ in the west column
 and YI and YQ in the east column, north row first, with 10.2 um between the
-rows and 10.4 um between the columns. The exchange sits east of them against
+rows and 10.6 um between the columns. The exchange sits east of them against
 the east edge, and the top's own logic sits in the north-east region above
 the exchange (157 x 36.5 um). The sequencer is fenced in the channel between
 the lane rows, beside the equalizer pins, because its handshake paths start
@@ -570,7 +582,8 @@ control and tables on the north edge and scan on the south edge. The lane's
 SRAMs stand upright at its west and east edges with their pins facing the
 logic, because turned on their side their M4 pins met their own supply
 stripes. The exchange's banks stand in a north row (interleaver) and a south
-row (de-interleaver), each facing a channel of about 23 um. Every macro keeps
+row (de-interleaver), each facing a channel of about 22.5 um. Each bank's
+pins lie midway between two M5 tracks, so the router reaches them on M4. Every macro keeps
 room for about five hold buffers on each input.
 
 Power
@@ -591,7 +604,7 @@ a store SRAM, more than the figures stated here.
 Sign-off's IR solver draws the current of a macro or a partition at the
 middle of each of its supply pin rectangles. A bank's M4 supply bars are 8.3
 um long, so the exchange puts one M5 pair over each bank's center line, with
-22 pairs to the bank pitch of 31.826 um (1.447 um apart). The partitions'
+22 pairs to the bank pitch of 30.816 um (1.401 um apart). The partitions'
 abstracts carry each supply bar whole and again in pieces of half the top's
 strap pitch over them (2.16 um on the exchange's M6 pins, 4.32 um on the
 lanes' M5 pins). The top then draws a partition's current along its bars, as
@@ -603,7 +616,7 @@ Reduced revision
 
 In the reduced revision the south edge moves up by the south band, 12.42 um
 (8% of the height, rounded up to a row), across the full width, so the die is
-337.824 x 141.21 um. In the base revision the band holds only taps, fill and
+326.808 x 141.21 um. In the base revision the band holds only taps, fill and
 the escapes of the scan pins, so the reduced revision loses nothing that the
 netlist needs. The lanes and the exchange lie above the band, so both are
 reused unchanged with the same GDS, and only the top is laid out again, from

@@ -42,6 +42,9 @@ proc route_design {} {
   }
 
   detailed_route -output_drc $::out_dir/reports/route_drc.rpt -verbose 1
+  for {set round 1} {$round <= 3 && [reroute_violations $::out_dir/reports/route_drc.rpt] > 0} {incr round} {
+    log_step "route: round $round of routing again where violations were left"
+  }
   set antennas [check_antennas -report_file $::out_dir/reports/antenna.rpt]
   log_step "route: $antennas antenna violations"
 
@@ -61,13 +64,12 @@ proc repair_routed {} {
   if {[catch {extract_and_report eco_before} message]} {
     log_step "eco: no extraction ($message), routing the leftovers first"
     detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
+    for {set round 1} {$round <= 3 && [reroute_violations $::out_dir/reports/eco_drc.rpt] > 0} {incr round} {
+      log_step "eco: round $round of routing again where violations were left"
+    }
     extract_and_report eco_before
   }
   global_route -start_incremental
-  if {![timing_met]} {
-    repair_timing -setup -setup_margin $::eco_setup_margin
-    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
-  }
   buffer_logic_ports $::hold_buffer {clk pclk scan_en scan_mode}
 
   # Repair slew and load on extracted wires with the scan ports free. Under
@@ -77,10 +79,57 @@ proc repair_routed {} {
   repair_design
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
+
+  # Repair timing after slew and load, whose buffers can take a path's last
+  # picoseconds
+  if {![timing_met]} {
+    repair_timing -setup -setup_margin $::eco_setup_margin
+    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
+  for {set round 1} {$round <= 3 && [reroute_violations $::out_dir/reports/eco_drc.rpt] > 0} {incr round} {
+    log_step "eco: round $round of routing again where violations were left"
+  }
   extract_and_report eco
+}
+
+# Take the wires off the signal nets of a violation report and route them
+# again. An incremental route sometimes leaves a pin access at a bank's
+# corner against its supply bar, which a fresh attempt clears.
+proc reroute_violations {report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend names [string map {\\ ""} $name]
+        }
+      }
+    }
+  }
+  close $channel
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of the violation report not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  log_step "eco: [llength $names] nets with violations routed again: [lrange $names 0 4]"
+  detailed_route -output_drc $report -verbose 1
+  return [llength $names]
 }
 
 # Fill every row, keep the taps, and check what the layout holds

@@ -152,8 +152,100 @@ proc remove_dangling_drivers {net} {
   }
 }
 
-# Stitch chains by location, per clock domain
-proc stitch_scan_chains {chains first_stage_pattern report} {
+# Order flops leaf net by leaf net, the leaves along a serpentine of their
+# centers and the flops of each leaf by nearest neighbour. Links inside one
+# leaf share the whole clock path, so they need no hold buffer, where links
+# between leaves meet the derate on both branches.
+proc leaf_order {insts band_height} {
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set band [expr {int($sum_y / $count / $band_height)}]
+    set center [expr {round($sum_x / $count)}]
+    lappend keyed [list $band [expr {($band % 2) ? -$center : $center}] $members]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+  set order {}
+  set last_x ""
+  foreach item $keyed {
+    set left [lindex $item 2]
+    while {[llength $left] > 0} {
+      set best 0
+      if {$last_x ne ""} {
+        set best_distance ""
+        for {set index 0} {$index < [llength $left]} {incr index} {
+          lassign [[lindex $left $index] getLocation] x y
+          set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $inst
+      lassign [$inst getLocation] last_x last_y
+    }
+  }
+  return $order
+}
+
+# Remove buffers left driving nothing by a new stitch, back to the first
+# cell that still has a load
+proc remove_unloaded_buffers {net} {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return
+  }
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    remove_unloaded_buffers $input
+  }
+}
+
+# Buffer that drives a scan output from an earlier stitch, or empty. Repair
+# may have renamed or resized it.
+proc scan_out_buffer {scan_out} {
+  set net [[[ord::get_db_block] findBTerm $scan_out] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  return $inst
+}
+
+# Stitch chains per clock domain, in the order of location or, once the tree
+# stands, of leaf nets. Stitching again keeps each chain's output buffer.
+proc stitch_scan_chains {chains first_stage_pattern report {order_by location}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
@@ -187,11 +279,18 @@ proc stitch_scan_chains {chains first_stage_pattern report} {
   }
 
   set file [open $report w]
+  set old_nets {}
+  set leaf_links 0
+  set links 0
   dict for {domain domain_chains} $chain_domains {
     if {![dict exists $domains $domain]} {
       error "scan: no flops in clock domain $domain"
     }
-    set order [serpentine_order [dict get $domains $domain] [expr {10 * $units}]]
+    if {$order_by eq "leaf"} {
+      set order [leaf_order [dict get $domains $domain] [expr {20 * $units}]]
+    } else {
+      set order [serpentine_order [dict get $domains $domain] [expr {10 * $units}]]
+    }
     set count [llength $order]
     set chain_count [llength $domain_chains]
 
@@ -216,37 +315,62 @@ proc stitch_scan_chains {chains first_stage_pattern report} {
 
       # Link scan input, flops and scan output
       set net [[$block findBTerm $scan_in] getNet]
+      set previous_leaf ""
       foreach inst $members {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
+          lappend old_nets [$si getNet]
           $si disconnect
         }
         $si connect $net
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous_leaf ne ""} {
+          incr links
+          if {$leaf eq $previous_leaf} {
+            incr leaf_links
+          }
+        }
+        set previous_leaf $leaf
         set net [[$inst findITerm QN] getNet]
         if {$net eq "NULL"} {
           set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
           [$inst findITerm QN] connect $net
         }
       }
+
       # Drive the scan output through a buffer of its own, since the last
       # flop's output also feeds logic
-      set out_bterm [$block findBTerm $scan_out]
-      set old_net [$out_bterm getNet]
-      $out_bterm disconnect
       set buffer_name scan_out_buffer_[regsub -all {\D} $scan_out ""]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] $buffer_name]
-      set port_net [odb::dbNet_create $block ${buffer_name}_out]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
-      $out_bterm connect $port_net
+      set buffer [scan_out_buffer $scan_out]
+      if {$buffer eq ""} {
+        set out_bterm [$block findBTerm $scan_out]
+        set old_net [$out_bterm getNet]
+        $out_bterm disconnect
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] $buffer_name]
+        set port_net [odb::dbNet_create $block ${buffer_name}_out]
+        [$buffer findITerm Y] connect $port_net
+        $out_bterm connect $port_net
+        if {$old_net ne "NULL"} {
+          remove_dangling_drivers $old_net
+        }
+        [$buffer findITerm A] connect $net
+      } else {
+        set old_net [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        if {$old_net ne "NULL" && $old_net ne $net} {
+          remove_unloaded_buffers $old_net
+        }
+      }
       $buffer setLocation {*}[[lindex $members end] getLocation]
       $buffer setPlacementStatus PLACED
-      if {$old_net ne "NULL"} {
-        remove_dangling_drivers $old_net
-      }
       puts $file "$scan_in $scan_out $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
       log_step "scan: chain $scan_in -> $scan_out on $clock, [llength $members] flops"
     }
   }
   close $file
+  foreach net [lsort -unique $old_nets] {
+    remove_unloaded_buffers $net
+  }
+  log_step "scan: stitched by $order_by, $leaf_links of $links links inside one clock leaf"
 }

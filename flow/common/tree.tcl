@@ -269,6 +269,11 @@ proc build_clock_tree {macro_masters macro_clock_pins} {
   clock_tree_synthesis {*}$options
   hang_macro_clocks $detached
 
+  # Stitch the chains again leaf by leaf, which spares most shift paths a hold buffer
+  if {$::scan_leaf_order} {
+    stitch_scan_chains $::scan_chains $::first_stage_pattern $::out_dir/reports/scan_chains.txt leaf
+  }
+
   # Budgets count from the tree's mean arrival, so the constraints are read anew
   detailed_placement
   estimate_parasitics -placement

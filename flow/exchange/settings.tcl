@@ -4,16 +4,19 @@ set top_module dmp_exchange
 set level_macros {fakeregfile_128x64}
 set level_blocks {}
 
-# Floorplan, sized for 46% at the finish
-set die_area {0 0 152.928 88.56}
-set core_area {1.08 1.08 151.848 87.48}
+# Floorplan, sized for 45.5% at the finish
+set die_area {0 0 147.96 88.56}
+set core_area {1.08 1.08 146.88 87.48}
 set macro_halo 2.0
 set utilization_limit 46
 
 # Banks upright in two rows, interleaver on the north edge and de-interleaver
-# on the south edge, pins facing west into a channel of their own
-set bank_first_x 24.546
-set bank_pitch 31.826
+# on the south edge, pins facing west into a channel of their own. Each bank's
+# pins lie midway between two M5 tracks, so the router reaches them on M4. A
+# bank whose pins sat on M5 tracks got vias on its pin column beside the
+# supply straps, and its corner pins shorted to its M4 ground bar.
+set bank_first_x 23.544
+set bank_pitch 30.816
 set interleaver_pattern u_interleave.*
 set deinterleaver_pattern u_deinterleave.*
 set hold_buffer_band 3.0
@@ -31,7 +34,7 @@ set pin_ver_layers {M5}
 set pin_groups {
   {left    4 84 {lane_ext_data* lane_apr_data*}}
   {right   4 84 {dec_*}}
-  {top     4 148 {clk core_rst wr_* rd_* apr_* half_ok*}}
+  {top     4 143 {clk core_rst wr_* rd_* apr_* half_ok*}}
   {bottom  4 22 {scan_*}}
 }
 
@@ -61,6 +64,9 @@ set scan_chains {
   {clk scan_in[3] scan_out[3]}
 }
 set first_stage_pattern *first_stage*
+
+# Stitch the chains again by clock leaf once the tree stands
+set scan_leaf_order 1
 
 # Placement
 set place_density 0.60

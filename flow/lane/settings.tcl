@@ -4,9 +4,11 @@ set top_module dmp_lane
 set level_macros {fakeram7_256x32}
 set level_blocks {}
 
-# Floorplan, sized for 52% at the finish
-set die_area {0 0 76.896 60.48}
-set core_area {1.08 1.08 75.816 59.4}
+# Floorplan, sized for 51.5% at the finish. The core keeps 0.54 um to the
+# west and east edges, since margins of 1.08 um would take the die past its
+# outline of 4,500 um2.
+set die_area {0 0 73.656 60.48}
+set core_area {0.54 1.08 73.116 59.4}
 set macro_halo 2.0
 set utilization_limit 52
 
@@ -34,8 +36,8 @@ set pin_ver_layers {M5}
 set pin_groups {
   {left   45.5 58.5 {in_data*}}
   {right  45.5 58.5 {ext_data* apr_data*}}
-  {top     2.0 74.8 {clk ctl_* tbl_*}}
-  {bottom 12.0 64.8 {scan_*}}
+  {top     2.0 71.5 {clk ctl_* tbl_*}}
+  {bottom 12.0 61.5 {scan_*}}
 }
 
 # Power grid, ground first, power 0.384 um east of it
@@ -55,6 +57,9 @@ set scan_chains {
   {clk scan_in[3] scan_out[3]}
 }
 set first_stage_pattern *first_stage*
+
+# Stitch the chains again by clock leaf once the tree stands
+set scan_leaf_order 1
 
 # Placement
 set place_density 0.62

@@ -4,7 +4,7 @@ set top_module dmp_slice
 set level_macros {}
 set level_blocks {lane exchange}
 
-# Floorplan: die at 2.2 to 1, the south band 8% of the height, rounded up to a
+# Floorplan: die at about 2.1 to 1, the south band 8% of the height, rounded up to a
 # row. The reduced revision loses the band and keeps the base coordinates, so
 # its die starts at the band's top.
 set revision base
@@ -13,11 +13,11 @@ if {[info exists ::env(PNR_REVISION)]} {
 }
 set south_band_top 12.42
 if {$revision eq "base"} {
-  set die_area {0 0 337.824 153.63}
-  set core_area {1.08 1.08 336.744 152.55}
+  set die_area {0 0 326.808 153.63}
+  set core_area {1.08 1.08 325.728 152.55}
 } elseif {$revision eq "reduced"} {
-  set die_area [list 0 $south_band_top 337.824 153.63]
-  set core_area [list 1.08 [expr {$south_band_top + 1.08}] 336.744 152.55]
+  set die_area [list 0 $south_band_top 326.808 153.63]
+  set core_area [list 1.08 [expr {$south_band_top + 1.08}] 325.728 152.55]
 } else {
   error "unknown revision $revision"
 }
@@ -31,18 +31,18 @@ set die_shift [expr {[lindex $die_area 1] - $base_origin_y}]
 set partitions {
   u_lane_xi   dmp_lane       5.184  88.128 R0
   u_lane_xq   dmp_lane       5.184  17.472 R0
-  u_lane_yi   dmp_lane      92.448  88.128 R0
-  u_lane_yq   dmp_lane      92.448  17.472 R0
-  u_exchange  dmp_exchange 179.712  17.472 R0
+  u_lane_yi   dmp_lane      89.424  88.128 R0
+  u_lane_yq   dmp_lane      89.424  17.472 R0
+  u_exchange  dmp_exchange 173.664  17.472 R0
 }
 set max_channel 12.0
 set block_halo 1.0
 
 # Regions of the top's own cells. The sequencer sits in the channel between
 # the lane rows, near the equalizer pins and the lanes' control pins.
-set lane_channel {82.08 17.472 92.448 148.608}
-set sequencer_region {41.04 77.952 82.08 88.128}
-set north_east_region {179.712 116.032 336.744 152.55}
+set lane_channel {78.84 17.472 89.424 148.608}
+set sequencer_region {41.04 77.952 78.84 88.128}
+set north_east_region {173.664 116.032 325.728 152.55}
 set channel_registers {ft_stage1_q*}
 set sequencer_cells {u_sequencer.*}
 set north_east_cells {ft_stage2_q* u_tables.* u_status_counters.* u_status_cdc.* u_apb_regs.* u_cfg_cdc.* u_core_reset.* u_apb_reset.*}
@@ -61,8 +61,8 @@ set pin_groups {
   {left   12.8 152.0 {eq_data* ft_in*}}
   {right  12.8 106.0 {dec_*}}
   {right 116.0 152.0 {ft_out*}}
-  {top     2.0 335.0 {clk rst_n pclk presetn apb_*}}
-  {bottom  2.0 335.0 {scan_*}}
+  {top     2.0 324.0 {clk rst_n pclk presetn apb_*}}
+  {bottom  2.0 324.0 {scan_*}}
 }
 
 set macro_rules {}
@@ -92,6 +92,11 @@ set scan_chains {
   {pclk scan_in[24] scan_out[24]}
 }
 set first_stage_pattern *first_stage*
+
+# Keep the chains in the order of location once the tree stands. Nine links in
+# ten already share a leaf here, and an order by leaf joined leaves in
+# different regions with long scan wires that took 1,300 setup buffers.
+set scan_leaf_order 0
 
 # Placement
 set place_density 0.55
