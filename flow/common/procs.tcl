@@ -324,3 +324,16 @@ proc pin_side_bands {insts depth max_density} {
   }
   return $bands
 }
+
+# Widen hold uncertainty at the partitions' clock pins, so that the top's
+# repair leaves margin on paths into and out of the partitions' timing views
+proc add_block_hold_margin {} {
+  if {![info exists ::block_hold_uncertainty]} {
+    return
+  }
+  foreach block $::level_blocks {
+    foreach inst [find_instances dmp_$block] {
+      set_clock_uncertainty -hold $::block_hold_uncertainty [get_pins [$inst getName]/clk]
+    }
+  }
+}

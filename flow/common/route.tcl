@@ -15,6 +15,7 @@ proc extract_and_report {stage} {
 proc reread_constraints {} {
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
+  add_block_hold_margin
 }
 
 proc timing_met {} {
@@ -79,6 +80,7 @@ proc repair_routed {} {
   repair_design
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
+  add_block_hold_margin
 
   # Repair timing after slew and load, whose buffers can take a path's last
   # picoseconds

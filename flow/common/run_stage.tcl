@@ -21,6 +21,7 @@ read_sdc $::env(PNR_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+add_block_hold_margin
 source $platform_dir/setRC.tcl
 if {[info exists extra_layer_rc]} {
   foreach {layer resistance} $extra_layer_rc {

@@ -280,6 +280,7 @@ proc build_clock_tree {macro_masters macro_clock_pins} {
   set ::clock_tree_built 1
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
+  add_block_hold_margin
   if {[info exists ::block_clock_balance]} {
     balance_block_clocks {*}$::block_clock_balance
     detailed_placement

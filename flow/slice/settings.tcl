@@ -118,6 +118,12 @@ set block_clock_balance {
 set setup_margin 10
 set hold_margin 5
 
+# Flat timing read hold from the equalizer inputs into lane XI 8 ps worse
+# than the top's view through the lane's timing model (-6.2 against +1.8 ps),
+# so the top repairs hold at the partitions' clock pins with 10 ps more than
+# the clock's own 8 ps of uncertainty
+set block_hold_uncertainty 18
+
 # On extracted wires the repair needs less in hand
 set eco_setup_margin 5
 set eco_hold_margin 2
