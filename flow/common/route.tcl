@@ -83,8 +83,8 @@ proc repair_routed {} {
   add_block_hold_margin
 
   # Repair timing after slew and load, whose buffers can take a path's last
-  # picoseconds
-  if {![timing_met]} {
+  # picoseconds, and hold wherever it has less than its margin in hand
+  if {![timing_met] || [sta::worst_slack_cmd min] < $::eco_hold_margin * 1e-12} {
     repair_timing -setup -setup_margin $::eco_setup_margin
     repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
   }

@@ -124,9 +124,12 @@ set hold_margin 5
 # the clock's own 8 ps of uncertainty
 set block_hold_uncertainty 18
 
-# On extracted wires the repair needs less in hand
+# On extracted wires the repair needs less in hand. Flat timing read the
+# feedthrough inputs' hold 2.6 ps worse than sign-off at the top, because the
+# mean clock arrival that the port budgets count from then takes in the
+# partitions' registers, so hold keeps 6 ps.
 set eco_setup_margin 5
-set eco_hold_margin 2
+set eco_hold_margin 6
 
 # Scan paths from flop to flop need a hold buffer nearly each, so hold repair
 # may add up to half the cell count
