@@ -77,7 +77,11 @@ proc repair_routed {} {
   # their case analysis the scan enable tree carries no transition, and a
   # rebuffered branch of it drove 54 enables at 0.41 ns unseen.
   unset_case_analysis [get_ports -quiet {scan_en scan_mode}]
-  repair_design
+  if {[info exists ::eco_slew_margin]} {
+    repair_design -slew_margin $::eco_slew_margin
+  } else {
+    repair_design
+  }
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
   add_block_hold_margin

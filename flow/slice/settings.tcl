@@ -131,6 +131,10 @@ set block_hold_uncertainty 18
 set eco_setup_margin 5
 set eco_hold_margin 6
 
+# Sign-off read one pin at 0.330 ns where the repair on routed wires had left
+# it under the 0.32 ns limit, so slew keeps 10% in hand there
+set eco_slew_margin 10
+
 # Scan paths from flop to flop need a hold buffer nearly each, so hold repair
 # may add up to half the cell count
 set hold_buffer_percent 50
