@@ -80,9 +80,9 @@ First review
      - The height is derived from the stack plus 5 um clearance north and
        south (about 166 um), and fixed at RTL freeze from measured areas.
      - The CI floorplan check holds every partition and every west, north
-       and east pin above the band. The outline derived at RTL freeze is
-       337.8 x 153.6 um (runs record "RTL freeze"), and the slice's whole
-       sign-off passes on it.
+       and east pin above the band. The outline derived again from the
+       routed partitions is 326.8 x 153.6 um (runs record "Outline goals and
+       scan order"), and the slice's whole sign-off passes on it.
    * - R7
      - A table change between a frame's first and feedback pass gives one
        sample LLRs from two tables.

@@ -2,7 +2,7 @@ Integrating the demapper slice
 ==============================
 
 The slice is delivered as a hardened block in two revisions, the base
-revision of 337.824 x 153.63 um and the reduced revision of 337.824 x 141.21
+revision of 326.808 x 153.63 um and the reduced revision of 326.808 x 141.21
 um, whose south edge lies 12.42 um higher in the same coordinates. Each has
 its own power grid up to M9, its signal routing up to M7 and its pins on the
 die edges. You place 64 copies of it in the DSP and feed

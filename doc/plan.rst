@@ -273,6 +273,12 @@ A long stall of ``dec_ext_ready`` fills the buffer, stops the read-out, clears
 ``half_ok`` and so holds the next slot, which then lowers ``eq_ready``. No
 beat is lost.
 
+The second term (``U`` at most 15) never binds in this read-out. A continuous
+read-out keeps at least three of the 18 entries in use, so whenever more than
+15 beats are unsent, fewer than 15 entries are free and the first term
+already refuses the start. The term stays because the rule is stated for any
+read-out, and a mutant that sticks it at 1 survives every test.
+
 Pipeline and latency
 --------------------
 
@@ -429,7 +435,16 @@ Clocks, resets and modes
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
 analysis. Every flop is a scan flop and shifts on its own clock, and no chain
-mixes ``clk`` and ``pclk`` registers. Setup uncertainty is 28 ps and hold
+mixes ``clk`` and ``pclk`` registers.
+
+While ``scan_en`` or ``scan_mode`` is high, the lanes' stage clock gates pass
+every edge. A gated stage loads at each edge at which its enable is high in
+either case, so it differs only while it holds no issued beat. The banks take
+the lanes' words only under ``wr_valid``, which follows the issue's valid
+bit, so no output depends on those values, and only the scan chains, which
+the RTL does not have, could show them. A mutant that holds one such gate's
+test enable at 0 therefore survives every run driven and observed at the
+slice's ports. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps in both modes, with 5% OCV derates on cells and nets. The SRAM
 views are typical only, so their instances take a 10% derate, and bank and
 store paths are budgeted with 240 ps of access time.
