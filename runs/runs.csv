@@ -16,3 +16,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 009,slice,RTL freeze,67bc646,,,,,,,,009-rtl-freeze.rst
 010,slice,sign-off PASS (base),b6b475e,+100.0,0,+7.9,0,0,67.2,18483,010-reduced-revision.rst
 010,slice,sign-off PASS (reduced),b6b475e,+75.6,0,+3.7,0,0,72.9,17183,010-reduced-revision.rst
+011,lane,sign-off PASS,5545eb9,+69.6,0,+3.7,0,0,51.5,9470,011-outline-and-scan-order.rst
+011,exchange,sign-off PASS,5545eb9,+72.3,0,+5.4,0,0,45.8,21040,011-outline-and-scan-order.rst
+011,slice,sign-off PASS (base),5545eb9,+26.1,0,+6.2,0,0,66.9,19520,011-outline-and-scan-order.rst
+011,slice,sign-off PASS (reduced),5545eb9,+34.5,0,+11.5,0,0,73.0,19987,011-outline-and-scan-order.rst

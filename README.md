@@ -18,35 +18,42 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both revisions are signed off: every level ends SIGNOFF PASS in its whole
-sign-off run. The lane (commit 67bc646) and the exchange (commit 073df94) are
-the same layouts in both revisions, and the slice passes in the base and the
-reduced revision at commit b6b475e (runs records "Reset bypass removed, lane
-signed off", "IR drop and partition clocks" and "Reduced revision"). The RTL
-is frozen at commit 67bc646 (runs record "RTL freeze"). The figures below
-come from those runs and from the project's checks on their signed-off
-layouts; where two figures are given for the slice, the first is the base
-revision's and the second the reduced one's.
+Both revisions are signed off from commit 5545eb9: the lane, the exchange and
+the slice in its base and reduced revisions each end SIGNOFF PASS in a whole
+sign-off run, and every locked outline goal is met (runs record "Outline
+goals and scan order"). The lane and the exchange are the same layouts in
+both revisions. The RTL is frozen at commit 67bc646 (runs record "RTL
+freeze"). The figures below come from those runs and from the project's
+checks on their signed-off layouts. Where two figures are given for the
+slice, the first is the base revision's and the second the reduced one's.
+
+Figures marked (est.) are estimates. The SRAM and register-file macros have
+typical timing views only, so timing at the lane and the exchange rests on
+them, and the slice is timed through the partitions' timing views. Power and
+IR drop rest on the macros' typical views and on the locked macro power.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 941 ps, slack >= 0 | lane +94.9 ps, exchange +49.1 ps, slice +100.0 / +75.6 ps; flat +91.2 / +80.9 ps | sign-off slack; `make check-flat-timing` |
-| Hold at FF | slack >= 0 | lane +3.3 ps, exchange +3.3 ps, slice +7.9 / +3.7 ps; flat +3.3 / +3.3 ps | sign-off slack; `make check-flat-timing` |
+| Setup at SS, func | 941 ps, slack >= 0 | lane +69.6 ps, exchange +72.3 ps, slice +26.1 / +34.5 ps (est.); flat +21.5 / +38.3 ps (est.) | sign-off slack; `make check-flat-timing` |
+| Hold at FF | slack >= 0 | lane +3.7 ps, exchange +5.4 ps, slice +6.2 / +11.5 ps (est.); flat +4.1 / +4.1 ps (est.) | sign-off slack; `make check-flat-timing` |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | testbench run `test=workload` |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | `make check-latency` |
-| SLVT share | <= 35% of cells | 0.6% overall, 1.0% at most in a level | `make check-vt` |
-| Utilization, lane / exchange | 52% / 46% | 50.0% / 45.7% | `make check-layout` |
-| Channels between partitions | <= 12 um | 10.2 to 10.4 um | `make check-layout` |
-| Clock means across partitions | within 25 ps | 16.1 / 10.8 ps at SS, 6.7 / 7.6 ps at FF | `make check-clock-skew` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.18%, exchange 0.31%, slice 1.91% / 2.02% | sign-off ir |
+| SLVT share | <= 35% of cells | 0.5% overall, 1.7% at most in a level | `make check-vt` |
+| Die area, lane / exchange / slice | at most 4,500 / 13,550 / 51,600 um2 | 4,454.7 / 13,103.3 / 50,207.5 and 46,148.6 um2 | sign-off goals |
+| Utilization, lane / exchange | 51.0 to 52% / 45.0 to 46% | 51.5% / 45.8% | `make check-layout` |
+| Channels between partitions | <= 12 um | 10.2 to 10.6 um | `make check-layout` |
+| Clock means across partitions | within 25 ps | 11.4 / 17.2 ps at SS, 12.0 / 6.0 ps at FF | `make check-clock-skew` |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.19%, exchange 0.31%, slice 1.99% / 2.09% (est.) | sign-off ir |
+| Power at the workload | | lane 20.3 mW, exchange 105.5 mW, slice 201.7 / 202.1 mW (est.) | sign-off power |
 | Reduced revision | south edge 8% up, pins, tracks and lanes in place | 12.42 um up; 1,733 pins in place, 52 scan pins at the same x | `make check-pins` |
-| DRC beyond a stock block, LVS | none, clean | 0 and clean at every level (slice DRC on 109 of 544 windows) | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 28/30 and 20/20 | sign-off coverage, mutants at the slice |
-| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,880 / 20,823 / 13,782 and 12,873 routed, without taps and fill | `make check-vt` |
+| DRC beyond a stock block, LVS | none, clean | 0 and clean at every level (slice DRC on 106 of 528 and 99 of 495 windows) | sign-off drc, lvs |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 20/20 | sign-off coverage, mutants at the slice |
+| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,819 / 18,143 / 14,835 and 15,693 routed, without taps and fill | `make check-vt` |
 
 No sign-off item is open ([signoff/pending](signoff/pending) is empty). The
-known weaknesses, such as the two surviving mutants, are described in the
-records under [runs/](runs/).
+known weaknesses, such as the surviving mutants and a testbench that takes
+36 to 45 s of its 40 s budget under load, are described in the records under
+[runs/](runs/).
 
 ## Tools
 
