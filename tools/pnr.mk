@@ -38,7 +38,7 @@ pnr_env = PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
 $(call pnr_dir,$(1))/$(2).sha: FORCE $(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS)))
-	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(wildcard flow/common/*.tcl) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
+	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
 
 $(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).sha
 	@echo "pnr: $(1) $(2)"
@@ -58,15 +58,20 @@ $(BASE_PINS):
 	$(MAKE) --no-print-directory SLICE_REVISION=base floorplan-slice
 endif
 
-# Abstract views of a finished partition, each in a session of its own
+# Abstract views of a finished level: the LEF, then each corner's timing view
+# and parasitics in a session of its own, then each mode's constraints
+abstract_views = $(call pnr_dir,$(1))/abstract/$(1).lef \
+  $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt $(call pnr_dir,$(1))/abstract/$(1)_$(corner).spef) \
+  $(foreach mode,func shift,$(call pnr_dir,$(1))/abstract/$(1).$(mode).sdc)
+
 define pnr_abstract_rules
-$(call pnr_dir,$(1))/abstract/$(1).lef $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl constraints/$(1).func.sdc
+$(call abstract_views,$(1)) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl $(wildcard constraints/*.sdc)
 	@echo "pnr: $(1) abstract"
 	@mkdir -p $(call pnr_dir,$(1))/logs
 	$(call pnr_env,$(1)) PNR_VIEW=lef PNR_CORNERS=ss $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_lef.log
-	$(call pnr_env,$(1)) PNR_VIEW=ss PNR_CORNERS=ss $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_ss.log
-	$(call pnr_env,$(1)) PNR_VIEW=tt PNR_CORNERS=tt $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_tt.log
-	$(call pnr_env,$(1)) PNR_VIEW=ff PNR_CORNERS=ff $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_ff.log
+	$(foreach corner,ss tt ff,$(call pnr_env,$(1)) PNR_VIEW=$(corner) PNR_CORNERS=$(corner) $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_$(corner).log
+	)$(foreach mode,func shift,$(call pnr_env,$(1)) PNR_VIEW=$(mode) PNR_CORNERS="ss tt ff" PNR_MODE_SDC=constraints/$(1).$(mode).sdc $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_$(mode).log
+	)@for view in $(call abstract_views,$(1)); do test -s $$$$view || { echo "pnr: $$$$view was not written"; exit 1; }; done
 
 abstract-$(1): $(call pnr_dir,$(1))/abstract/$(1).lef
 .PHONY: abstract-$(1)
