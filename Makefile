@@ -108,59 +108,120 @@ early-%: synth-%
 validate:
 	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))); do signoff validate $$config; done
 
-# Whole runs, one at a time, each on its level rebuilt to GDS, the slice in
-# both revisions, then the project's own checks on the signed-off layouts
-signoff:
-	@for level in $(BLOCKS); do $(MAKE) --no-print-directory signoff-$$level || exit 1; done
-	@for revision in base reduced; do $(MAKE) --no-print-directory SLICE_REVISION=$$revision signoff-slice || exit 1; done
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing
-	@for revision in base reduced; do $(MAKE) --no-print-directory SLICE_REVISION=$$revision handoff handoff-reports || exit 1; done
+# Sign-off runs. A release run applies the release bars (make signoff RELEASE=1).
+RELEASE ?=
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+SIGNOFF_JOBS ?= 5
+signoff_name = $(if $(filter slice,$(1)),slice-$(SLICE_REVISION),$(1))
 
 define signoff_rules
 signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
+
+# Run the sign-off only where no run exists of the files as they are now
+signoff-current-$(1): gds-$(1)
+	@if $(PYTHON) scripts/signoff_current.py $(BUILD)/signoff/$$(call signoff_name,$(1))/report.json; then \
+	  echo "signoff: the run $$(call signoff_name,$(1)) is of the current files"; \
+	else \
+	  $(MAKE) --no-print-directory signoff-$(1); \
+	fi
+.PHONY: signoff-$(1) signoff-current-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# Hand-off views of every level: GDS, abstract, timing views by corner,
-# netlist, parasitics and constraints, with their checksums
+# Every level rebuilt to GDS and signed off, then the project's checks on the
+# signed-off layouts and the hand-off. The partitions' sign-off runs beside the
+# slice's layouts, and the slice's two revisions beside each other; each step's
+# log is in build/logs.
+SIGNOFF_LOGS := $(BUILD)/logs
+
+# $(call side_by_side,NAME COMMAND;NAME COMMAND;...): run commands at once, each into its log
+define side_by_side
+	@mkdir -p $(SIGNOFF_LOGS)
+	@pids=(); names=(); \
+	while IFS='|' read -r name command; do \
+	  [ -n "$$name" ] || continue; \
+	  echo "signoff: $$name started at $$(date -u +%H:%M:%S), log in $(SIGNOFF_LOGS)/$$name.log"; \
+	  ( start=$$(date +%s); status=0; eval "$$command" > $(SIGNOFF_LOGS)/$$name.log 2>&1 || status=$$?; \
+	    echo "signoff: $$name ended with exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOGS)/times.txt; exit $$status ) & \
+	  pids+=($$!); names+=($$name); \
+	done <<< "$$(printf '%s\n' $(1))"; \
+	failed=0; for index in $${!pids[@]}; do \
+	  wait $${pids[$$index]} || { failed=1; echo "signoff: $${names[$$index]} FAILED:"; tail -n 20 $(SIGNOFF_LOGS)/$${names[$$index]}.log; }; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE)
+
+signoff:
+	@rm -f $(SIGNOFF_LOGS)/times.txt
+	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
+	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-exchange' \
+	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice')
+	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=7 signoff-slice' \
+	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=7 signoff-slice')
+	$(call side_by_side,'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
+	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
+	@for run in lane exchange slice-base slice-reduced; do \
+	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
+	    $(BUILD)/signoff/$$run/report.json $$run; \
+	done
+	@cat $(SIGNOFF_LOGS)/times.txt
+
+# Hand-off views of every level: GDS, abstract, timing views, clock arrivals
+# and parasitics by corner, netlist and constraints by mode, with checksums
 HANDOFF := $(BUILD)/handoff/$(SLICE_REVISION)
-handoff_files = $(call pnr_dir,$(1))/finish.gds $(call pnr_dir,$(1))/abstract/$(1).lef \
-  $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) \
-  $(call pnr_dir,$(1))/finish.v $(call pnr_dir,$(1))/finish.spef
+handoff_files = $(call pnr_dir,$(1))/finish.gds $(call pnr_dir,$(1))/finish.v $(call abstract_views,$(1))
 
 all:
-	$(MAKE) --no-print-directory SLICE_REVISION=base handoff
-	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff
+	$(MAKE) --no-print-directory SLICE_REVISION=base handoff handoff-reports
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff handoff-reports
 
-$(BUILD)/%/pnr/finish.v $(BUILD)/%/pnr/finish.spef: $(BUILD)/%/pnr/finish.odb
+$(BUILD)/%/pnr/finish.v: $(BUILD)/%/pnr/finish.odb
 	@test -s $@
 
+# Libraries that each level's netlist links against, at SS
+handoff_libs = $(call flat_libs,SS) $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(HANDOFF)/$(block)_ss.lib))
+
+# $(call handoff_sdc,LEVEL,SDC,NETLIST,SPEF): read constraints alone on a level's netlist and parasitics
+handoff_sdc = HANDOFF_SDC=$(2) HANDOFF_TOP=$(call level_top,$(1)) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+  HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/handoff_sdc.tcl
+handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1)_ss.spef),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2).log)
+
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@$(foreach level,$(LEVELS),for file in $(call handoff_files,$(level)); do \
 	  name=$$(basename $$file); cp $$file $(HANDOFF)/$$(echo $$name | sed 's/^finish/$(call level_top,$(level))/'); \
 	done;)
-	@cp constraints/*.sdc $(HANDOFF)/constraints/
+	$(call handoff_sdc_check,lane,func)
+	$(call handoff_sdc_check,lane,shift)
+	$(call handoff_sdc_check,exchange,func)
+	$(call handoff_sdc_check,exchange,shift)
+	$(call handoff_sdc_check,slice,func)
+	$(call handoff_sdc_check,slice,shift)
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
-	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
+
+# The hand-off check must fail on the project's own constraints, which source a file
+check-handoff-sdc-bad:
+	$(call expect_failure,$@,$(call handoff_sdc,lane,constraints/lane.func.sdc,$(call pnr_dir,lane)/finish.v,$(call pnr_dir,lane)/abstract/lane_ss.spef),$(CHECKS_DIR)/handoff_bad/check.log,handoff: FAIL lane.func.sdc is not plain SDC)
 
 # Sign-off reports for the hand-off: each level's report, its IR logs and its
-# setup and hold reports by mode and corner, from the last whole runs
+# setup and hold reports by mode and corner, from runs of the current files
 HANDOFF_RUNS = lane exchange slice-$(SLICE_REVISION)
 
-handoff-reports:
+handoff-reports: $(addprefix signoff-current-,$(LEVELS))
 	@for run in $(HANDOFF_RUNS); do \
 	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
-	  test -s $$source/report.json || { echo "handoff: FAIL no whole sign-off run of $$run in $$source"; exit 1; }; \
 	  mkdir -p $$target; cp $$source/report.json $$target/; cp $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
 	  for report in $$source/timing/*/*/setup.rpt $$source/timing/*/*/hold.rpt; do \
 	    name=$$(echo $${report#$$source/timing/} | tr / _); cp $$report $$target/$$name; \
 	  done; \
 	done
 	@cp runs/runs.csv runs/signoff.csv $(HANDOFF)/reports/
-	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports"
+	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports, $$(find $(HANDOFF) -type f | wc -l) files listed in SHA256SUMS"
 
 # Continuous integration
 

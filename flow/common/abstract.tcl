@@ -1,31 +1,16 @@
-# Abstract views of a finished partition
+# Abstract views of a finished level
 #
-# Each corner's timing view is written in a session that has loaded that
-# corner alone, and the LEF in a session of its own.
+# Each corner's timing view and parasitics are written in a session that has
+# loaded that corner alone, the LEF in a session of its own, and each mode's
+# constraints in a session with every corner loaded.
 
 source [file dirname [info script]]/setup.tcl
 
 set view $::env(PNR_VIEW)
 read_db $out_dir/finish.odb
-
-# Time the extracted wires
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/abstract_$view.spef
-read_spef $out_dir/abstract_$view.spef
-
-# Read the constraints without their port drivers. A driving cell on the clock
-# port would be counted into every arc of the timing model, which the top then
-# reads as a shorter hold time.
-rename set_driving_cell set_driving_cell_from_sdc
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
-rename set_driving_cell ""
-rename set_driving_cell_from_sdc set_driving_cell
-
 file mkdir [file dirname [block_view $level lef]]
+set view_dir [file dirname [block_view $level lef]]
+
 if {$view eq "lef"} {
   # Write each supply bar whole and again as short pieces. The IR solver ties
   # a partition's current to the middle of each pin rectangle, so bars alone
@@ -35,7 +20,36 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $bars_lef
   puts [exec python3 $flow_dir/common/split_supply_pins.py $bars_lef --out [block_view $level lef] \
     --layer $supply_pin_layer --length $abstract_pin_piece]
+} elseif {$view in {func shift}} {
+  # Resolve the budgets' reference to the mean clock arrival into plain
+  # commands, with the register clock pin chosen over every corner
+  source $platform_dir/setRC.tcl
+  foreach corner $corners {
+    read_spef -corner $corner $view_dir/${level}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PNR_MODE_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp -digits 4 $view_dir/$level.$view.sdc
+  log_step "$level constraints of mode $view written for corners $corners"
 } else {
+  # Time the extracted wires
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/${level}_$view.spef
+  read_spef $view_dir/${level}_$view.spef
+
+  # Read the constraints without their port drivers. A driving cell on the clock
+  # port would be counted into every arc of the timing model, which the top then
+  # reads as a shorter hold time.
+  rename set_driving_cell set_driving_cell_from_sdc
+  proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
+  rename set_driving_cell ""
+  rename set_driving_cell_from_sdc set_driving_cell
+
   write_timing_model -corner $view -library_name ${level}_$view [block_view $level $view]
 
   # Write the mean clock arrival at the registers and macros, counted from the
@@ -57,5 +71,5 @@ if {$view eq "lef"} {
   set channel [open $latency_file]
   log_step "$level clock arrivals at $view: [lindex [split [string trim [read $channel]] \n] end]"
   close $channel
+  log_step "$level abstract $view written"
 }
-log_step "$level abstract $view written"
