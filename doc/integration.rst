@@ -1,28 +1,48 @@
 Integrating the demapper slice
 ==============================
 
-The slice is delivered as a hardened block in two revisions, the base
-revision of 326.808 x 153.63 um and the reduced revision of 326.808 x 141.21
-um, whose south edge lies 12.42 um higher in the same coordinates. Each has
-its own power grid up to M9, its signal routing up to M7 and its pins on the
-die edges. You place 64 copies of it in the DSP and feed
-each copy from the flip-chip bumps above it. This guide covers what you
-receive, how the block is placed, powered and clocked, and what its timing
-views assume. The ports and registers are described in the interface
-document, and the internal design in the specification.
+The slice is one of the 64 soft demappers of a 1.6T coherent DSP. It demaps
+the four real dimensions of one dual-polarization carrier twice, first from
+the channel sample alone and then with the FEC decoder's a priori LLRs, and
+sends the extrinsic LLRs of both passes to the decoder through its own
+interleaver.
 
-Views
------
+You receive it as a hardened block that contains four lane partitions
+(``dmp_lane``), one exchange partition (``dmp_exchange``) and the top's own
+logic. It comes in two revisions with the same pins, partitions and
+coordinates.
 
-``make`` rebuilds every level and collects its views in
-``build/handoff/base/`` and ``build/handoff/reduced/``, with a ``SHA256SUMS``
-file in each (``make SLICE_REVISION=reduced handoff`` makes one revision).
-Each level (``lane``, ``exchange`` and ``slice``) contributes the files below,
-and the partitions' files are the same in both revisions. ``make signoff``
-adds the sign-off reports under ``reports/``: each level's report, its IR
-logs, its setup and hold reports by mode and corner, and the runs tables. The slice's GDS contains the partitions' layouts. The kit's
-``fakeram7_256x32`` and ``fakeregfile_128x64`` have no layout and stay black
-boxes in every GDS, as their abstracts.
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die, in the block's coordinates
+     - Size
+     - Area
+   * - base
+     - (0, 0) to (326.808, 153.63) um
+     - 326.808 x 153.63 um
+     - 50,207.5 um2
+   * - reduced
+     - (0, 12.42) to (326.808, 153.63) um
+     - 326.808 x 141.21 um
+     - 46,148.6 um2
+
+The reduced revision's south edge lies 12.42 um higher, and everything else
+keeps the base revision's coordinates. You place 64 copies in the DSP and
+feed each from the flip-chip bumps above it. The ports and registers are
+described in the interface document, and the internal design in the
+specification.
+
+Hand-off views
+--------------
+
+``make`` rebuilds every level to GDS and collects its views and sign-off
+reports in ``build/handoff/base/`` and ``build/handoff/reduced/``. Each
+folder has a ``SHA256SUMS`` file with the checksum of every other file in
+it, so you can check a copy with ``sha256sum -c SHA256SUMS`` in that folder.
+Each level (``lane``, ``exchange`` and ``slice``) contributes the files
+below, and the partitions' files are the same in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -30,27 +50,130 @@ boxes in every GDS, as their abstracts.
    * - File
      - Content
    * - ``dmp_LEVEL.gds``
-     - layout, streamed from the routed database with the kit's cells
+     - layout with the kit's cells. The slice's GDS is merged with the
+       partitions' layouts. ``fakeram7_256x32`` and ``fakeregfile_128x64``
+       have no layout in the kit and stay black boxes.
    * - ``LEVEL.lef``
-     - abstract with pins, obstructions and supply pins
+     - abstract with signal pins, obstructions and supply pins
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing views, each written in a session that loaded its corner alone
-   * - ``LEVEL_ss_clock.txt`` and the other corners
-     - clock arrival at the level's registers and macros (count, minimum,
-       mean and maximum in ps, from the clock port)
+     - timing views, one for each corner
+   * - ``LEVEL_ss_clock.txt``, ``LEVEL_tt_clock.txt``, ``LEVEL_ff_clock.txt``
+     - clock arrival at the level's registers and macros for each clock, as
+       count, minimum, mean and maximum in ps from the clock port
    * - ``dmp_LEVEL.v``
      - routed netlist, with the partitions as instances at the slice
-   * - ``dmp_LEVEL.spef``
-     - parasitics extracted from the routed layout with the kit's rules
-   * - ``constraints/``
-     - the SDC of every level and mode, with the files they read
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics extracted from the routed layout
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the level's constraints in each mode, with every port budget
+       resolved (see Constraints and port budgets)
+   * - ``reports/``
+     - sign-off reports
 
-The timing views are written from constraints without their
-``set_driving_cell`` lines, so that a driving cell on the clock port is not
-counted into every arc. Your own constraints give the real drivers.
+Each timing view is written in a session that has loaded its corner alone.
+With several corners loaded, the fast view would carry the slow corner's
+clock-to-output times and hide hold misses at the next level up. The views
+are written from the constraints without their ``set_driving_cell`` lines,
+because a driving cell on the clock port would be counted into every arc.
+Your own constraints give the real drivers.
 
-Placement
----------
+The kit has one set of RC rules, so the three SPEF files of a level hold the
+same extraction. Each is written in the session of its corner.
+
+The ``reports/`` folder holds, for the whole sign-off run of each level
+(``lane``, ``exchange`` and ``slice-base`` or ``slice-reduced``), the
+sign-off report ``report.json``, the IR logs ``VDD.log`` and ``VSS.log``,
+and the setup and hold reports of every mode and corner
+(``func_SS_setup.rpt``, ``shift_FF_hold.rpt`` and so on). The runs tables
+``runs.csv`` and ``signoff.csv`` sit beside them. ``make`` runs a level's
+sign-off only where no run of its current files exists.
+
+Before it writes the checksums, the hand-off step reads each hand-off SDC
+file alone on the level's hand-off netlist and SS parasitics. The file must
+hold SDC commands only and raise no warning when it is read.
+
+``make signoff`` rebuilds every level to GDS with its views, runs the whole
+sign-off of the lane, the exchange and both revisions of the slice, runs the
+project's checks and then builds the hand-off as ``make`` does. The log of
+each step is in ``build/logs/``, and ``make signoff RELEASE=1`` applies the
+release bars.
+
+Constraints and port budgets
+----------------------------
+
+The project's constraints give every port budget relative to the mean clock
+arrival at the level's registers. They source a procedure of the sign-off
+command which returns ``-clock clk -reference_pin PIN``, where ``PIN`` is the
+register clock pin whose arrival lies nearest the mean. Before the clock tree
+is built it returns the plain clock. These files can therefore be read only
+where the sign-off command is installed.
+
+The hand-off files ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` source
+nothing. The physical flow's timing session writes them on the routed
+database, with the slow, typical and fast corners and the extracted
+parasitics loaded, after it has read the constraints with the tree built.
+Every reference is resolved there, so the files hold plain
+``set_input_delay`` and ``set_output_delay`` commands whose
+``-reference_pin`` names one register clock pin of the routed netlist,
+chosen across the three corners. Read them with the hand-off netlist and
+parasitics of the same level when you time the block by itself.
+
+For you, this means that a budget counts from the moment the clock reaches
+the block's registers, not from the clock port. An input budget of 425 ps
+gives the equalizer 425 ps from its own clock edge to the port, as long as
+its registers see the clock at the same time as the mean arrival at the
+slice's registers. Your tree must therefore reach the ``clk`` port earlier
+than the neighbours' registers by the mean insertion delay in the slice's
+clock file for the corner at hand. The timing views carry the insertion
+delay as minimum and maximum clock tree paths, and a tree builder that
+balances the port to the latest register leaves the block's mean arrival
+early by the difference. Every minimum delay is 0, so a slice clock that
+arrives later than its neighbours' takes from hold on the slice's inputs,
+and an earlier one takes from hold on its outputs.
+
+The budgets are the specification's (Partition budgets), and the interface
+document repeats the slice's (Ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``, in and out
+   * - ``eq_valid``, ``eq_sof``, ``eq_data``, ``eq_ready``
+     - ``clk``
+     - 425 ps
+   * - ``dec_*``
+     - ``clk``
+     - 375 ps
+   * - ``ft_in``, ``ft_out``
+     - ``clk``
+     - 470 ps
+   * - ``apb_*``, ``presetn``
+     - ``pclk``
+     - 4,000 ps
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``clk``
+     - 470 ps
+   * - ``scan_in[24]``, ``scan_out[24]``
+     - ``pclk``
+     - 4,000 ps
+   * - ``rst_n``
+     - none
+     - 941 ps maximum delay from the port, clock latency ignored, no hold
+       check
+
+In the ``shift`` mode every port but ``rst_n``, ``scan_en`` and ``scan_mode``
+has 4,000 ps against its own clock, and ``rst_n`` has a maximum delay of
+4,000 ps. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis in
+``func`` and at 1 in ``shift``. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. The paths
+between ``clk`` and ``pclk`` are bounded by one core period, 941 ps, with
+clock latency ignored and no hold check. Sign-off drives every input with a
+``BUFx4_ASAP7_75t_L`` and loads every output with 5 fF.
+
+Outline and pins
+----------------
 
 .. figure:: images/slice.png
 
@@ -61,44 +184,493 @@ Placement
    Reduced revision after routing, with the same partitions and pins on a die
    whose south edge lies 12.42 um higher
 
-Every pin lies on the edge named in the interface document. The equalizer
-inputs and ``ft_in`` are on the west edge, the decoder ports and ``ft_out``
-on the east edge, clocks, resets and APB on the north edge and scan on the
-south edge. No west, north or east pin lies in the south band of 12.42 um,
-which the reduced revision removes. The reduced revision keeps every west,
-north and east pin, every row and track and both partitions' places at the
-base revision's coordinates, and its scan pins at the same x on its south
-edge, so you can change revisions without moving the neighbours' routes. Signal wires stay on M2 to M7, so M8 and
-above are free over the block apart from its own supply straps.
+The tables below are read from the routed DEFs of both revisions. Spans give
+the pin centres along the edge, in the block's coordinates. West and east
+pins are on M4 and M6, north and south pins on M5 and M7.
 
-Power
------
+West edge (x = 0), 643 pins:
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Its pins are
-its M9 straps, 1.6 um wide at a 20 um pitch with the rails alternating. It
-is fed from bumps on a 40 um pitch for each rail, aligned to the block's
-north-west corner, with ``VSS`` bumps 20 um east of the ``VDD`` bumps. Each
-bump is modeled as points on the M9 straps under its 16 um pad. The static IR
-budget of 3% is shared as 2.5% for the top and 0.5% inside each partition.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Layers
+     - y span
+   * - ``ft_in[511:0]``
+     - 512
+     - M4 (300), M6 (212)
+     - 12.828 to 151.932 um
+   * - ``eq_data[127:0]``
+     - 128
+     - M4 (73), M6 (55)
+     - 62.800 to 136.668 um
+   * - ``eq_valid``, ``eq_sof``, ``eq_ready``
+     - 3
+     - M4 (1), M6 (2)
+     - 86.864 to 86.992 um
+
+North edge (y = 153.63), 85 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Layers
+     - x span
+   * - ``apb_*``
+     - 81
+     - M5 (47), M7 (34)
+     - 53.916 to 154.332 um
+   * - ``pclk``
+     - 1
+     - M7
+     - 74.192 um
+   * - ``presetn``
+     - 1
+     - M5
+     - 78.588 um
+   * - ``rst_n``
+     - 1
+     - M7
+     - 174.032 um
+   * - ``clk``
+     - 1
+     - M5
+     - 177.660 um
+
+East edge (x = 326.808), 1,005 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Layers
+     - y span
+   * - ``dec_*``
+     - 493
+     - M4 (358), M6 (135)
+     - 25.116 to 101.436 um
+   * - ``ft_out[511:0]``
+     - 512
+     - M4 (292), M6 (220)
+     - 116.028 to 151.932 um
+
+South edge (y = 0 in the base revision, 12.42 in the reduced one), 52 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Layers
+     - x span
+   * - ``scan_in[24:0]``
+     - 25
+     - M5 (14), M7 (11)
+     - 2.000 to 323.920 um
+   * - ``scan_out[24:0]``
+     - 25
+     - M5 (17), M7 (8)
+     - 42.204 to 195.420 um
+   * - ``scan_en``, ``scan_mode``
+     - 2
+     - M5
+     - 101.340 to 101.532 um
+
+No west, north or east pin lies in the south band of 12.42 um. The lowest of
+them reaches down to y = 12.816 um, and no partition reaches below
+y = 17.472 um. The reduced revision keeps all 1,733 west, north and east pins
+at the base revision's coordinates and layers, and its scan pins at the same
+x and layer on its own south edge.
+
+Signal wires use M2 to M5 in the lane, M2 to M6 in the exchange and M2 to
+M7 at the slice. The top routes on M6 and M7
+over the lanes and on M7 over the exchange. M8 and M9 carry only the slice's
+power mesh. The abstracts obstruct every layer that the level occupies over
+its whole outline, M1 to M9 for the slice, so your router will not cross the
+block.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 941 ps and ``pclk`` at 10 ns, asynchronous to each other.
-The timing views carry the insertion delay of each clock from its port as
-minimum and maximum clock tree paths, and the clock files give the mean.
-Balance your tree to the mean, since the port budgets count from the mean
-arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` is asynchronous and may be asserted at any time. ``presetn`` is
-synchronous to ``pclk``. The minimum lengths of both resets are given in the
-specification, and both clocks must run during a reset.
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+``rst_n`` resets the core and may be asserted at any time, since it is
+synchronized on both edges. ``presetn`` resets the APB register file and is
+synchronous to ``pclk``, as APB defines it. Both clocks must run during
+either reset. The specification (Clocks, resets and modes) gives the
+minimum lengths below. The interface document (Decoder a priori input) also
+asks that ``rst_n`` stays low until the decoder has discarded every frame
+that it holds for this slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 50 ns, that is 54 ``clk`` cycles and 5 ``pclk`` cycles
+   * - ``presetn``
+     - 50 ns, that is 5 ``pclk`` cycles
+
+The partitions' clock files give the arrival of ``clk`` at their registers
+and macros, counted from their clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Corner
+     - Clock pins
+     - Minimum
+     - Mean
+     - Maximum
+   * - lane
+     - SS
+     - 2,031
+     - 146.2 ps
+     - 153.0 ps
+     - 178.4 ps
+   * - lane
+     - TT
+     - 2,031
+     - 108.6 ps
+     - 114.3 ps
+     - 132.4 ps
+   * - lane
+     - FF
+     - 2,031
+     - 87.3 ps
+     - 92.8 ps
+     - 106.3 ps
+   * - exchange
+     - SS
+     - 5,802
+     - 190.5 ps
+     - 200.4 ps
+     - 237.6 ps
+   * - exchange
+     - TT
+     - 5,802
+     - 145.2 ps
+     - 150.8 ps
+     - 176.9 ps
+   * - exchange
+     - FF
+     - 5,802
+     - 118.1 ps
+     - 122.8 ps
+     - 142.6 ps
+
+The clock files count late arrivals with the 5% derate of the project's
+constraints, while the clock tree paths of the timing views carry none. The
+lane's longest clock tree path at SS is 169.9 ps in its view at zero input
+slew and 178.4 ps, 5% more, in its clock file. The slice writes its own
+clock files in the hand-off. There the partitions count as macros, by their
+clock pins, and the top has brought the mean arrival at each partition's
+registers to within 5 ps of the mean at its own registers, or as near as one
+buffer can (specification, Clock trees).
+
+Sign-off measured the clocks below in the whole sign-off runs of runs record
+"Outline goals and scan order". The mean arrival is at the level's
+registers, and port skew is the largest distance of a register on a port
+path from that mean, held to 5% of the period in ``func`` (47.05 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Exchange
+     - Slice, base
+     - Slice, reduced
+   * - mean arrival of ``clk``, SS / TT / FF
+     - 147.4 / 110.3 / 89.2 ps
+     - 206.2 / 152.3 / 122.2 ps
+     - 348.3 / 262.3 / 212.5 ps
+     - 343.3 / 256.0 / 206.2 ps
+   * - mean arrival of ``pclk``, SS / TT / FF
+     -
+     -
+     - 121.4 / 89.7 / 72.5 ps
+     - 126.6 / 94.2 / 76.4 ps
+   * - clock skew (``clock_skew_ns``)
+     - 19.1 ps
+     - 20.1 ps
+     - 33.9 ps
+     - 36.1 ps
+   * - port skew of ``clk``, worst corner
+     - 12.5 ps
+     - 13.3 ps
+     - 20.8 ps
+     - 18.4 ps
+   * - clock pin slew at TT (limit 60 ps)
+     - 24.5 ps
+     - 24.0 ps
+     - 23.0 ps
+     - 22.3 ps
+
+On the flat slice, the project's clock skew check found the mean arrivals of
+``clk`` at the top's registers and at each partition copy within 11.4 ps of
+each other at SS and 12.0 ps at FF in the base revision, and within 17.2 ps
+and 6.0 ps in the reduced one, against a limit of 25 ps (runs record
+"Outline goals and scan order").
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V. Each level
+brings its supply to its pins on its top power layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Grid
+   * - lane
+     - M5, 24 vertical bars a rail, 0.12 um wide, one pair every 3.072 um
+     - rails on M1 and M2, straps on M5
+   * - exchange
+     - M6, 20 horizontal bars a rail, 0.288 um wide, one pair every 4.32 um
+     - rails on M1 and M2, straps on M5 (22 pairs to the bank pitch of
+       30.816 um) and M6
+   * - slice
+     - M9, 16 ``VDD`` and 17 ``VSS`` straps, 1.6 um wide, each rail at a
+       20 um pitch, alternating every 10 um
+     - straps on M5 outside the partitions (4.32 um), M6 (8.64 um) and M7
+       (10.8 um, and 4.32 um over the exchange), mesh on M8 and M9 (20 um)
+
+The ``VSS`` straps on M9 lie at x = 3.08 + 20k um and the ``VDD`` straps at
+x = 13.08 + 20k um, in both revisions.
+
+The block is fed from bumps on a 40 um pitch for each rail, in four rows and
+eight columns. Row centres lie at y = 133.63, 93.63, 53.63 and 13.63 um,
+the first 20 um below the north edge. ``VDD`` bumps lie at x = 13.08 + 40k um
+and ``VSS`` bumps at x = 43.08 + 40k um, for k = 0 to 7, each on a strap of
+its own rail. Sign-off models each bump as three points 8 um apart along the
+M9 strap under its 16 um pad, 96 points a rail in the base revision. In the
+reduced revision the south row's centres lie 1.21 um above the die edge, the
+lowest point of each of its bumps falls off the die, and 88 points a rail
+remain.
+
+The specification (Power) sets a static IR budget of 3%, shared as 2.5% for
+the top and 0.5% inside each partition, and the locked sign-off limits hold
+each level to its share. The partitions are measured with ideal supplies at
+their own pins, and the slice with its partitions drawing current at their
+pins and with its supply at the bump points. The figures below come from the
+whole sign-off runs of runs record "Outline goals and scan order", with power
+taken at the typical corner on the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR limit
+     - Worst drop
+     - Power at the workload
+   * - lane
+     - 0.5%
+     - 0.19% (``VSS``, 1.3 mV)
+     - 20.3 mW
+   * - exchange
+     - 0.5%
+     - 0.31% (``VDD``, 2.16 mV)
+     - 105.5 mW
+   * - slice, base
+     - 2.5%
+     - 1.99% (``VSS``, 14.0 mV)
+     - 201.7 mW
+   * - slice, reduced
+     - 2.5%
+     - 2.09% (``VSS``, 14.6 mV)
+     - 202.1 mW
+
+The slice's power counts each partition copy with the power of its own run.
+The worst drops at the top and inside the exchange add up to at most 2.40%,
+in the reduced revision.
+
+Supply pins of the abstracts
+----------------------------
+
+Each abstract carries its supply bars twice, once whole and once cut into
+short pieces that overlap them. The IR solver of sign-off ties a block's
+current to the middle of each supply pin rectangle, so bars alone would draw
+a partition's whole current at its centre line. The pieces spread it along
+the bars, as the partition's own grid does, and the whole bars keep the top's
+via arrays as wide as its straps. If your IR tool reads pin rectangles the
+same way, it sees the same spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply bars
+     - Longest piece
+   * - lane
+     - 48 on M5
+     - 4.32 um, half the top's M6 strap pitch
+   * - exchange
+     - 40 on M6
+     - 2.16 um, half the top's M7 strap pitch over the exchange
+   * - slice
+     - 33 on M9
+     - 10 um, half the mesh pitch
+
+The lane's bars are cut into 14 pieces of about 4.17 um each, and the
+exchange's into 68 pieces of about 2.14 um each.
+
+Reduced revision
+----------------
+
+The reduced revision removes the south band, which in the base revision holds
+only taps, fill and the escapes of the scan pins. The lanes and the exchange
+lie above it and are reused with the same GDS. Only the top is laid out
+again, from the same netlist and with the same channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What stays
+     - What changes
+   * - every west, north and east pin, every row and track, every
+       partition's place and the horizontal power straps, at the base
+       coordinates
+     - the south edge, 12.42 um higher, and the scan pins on it at the same x
+   * - the bump places from the north-west corner
+     - the 8 feed points a rail that fall below the new edge
+   * - the partitions' layouts and views
+     - the top's own placement, clock tree, repair and routing, and with them
+       its timing, IR drop and power
+
+The pin comparison (``make check-pins``) reads both revisions' DEFs and fails
+unless the die, the rows of the reduced core, the tracks of every layer,
+every pin and every partition match. Tracks within one pitch above the
+reduced south edge are left out, since no track is laid whose wire would
+cross the die's edge. The partition layout identity check
+(``make check-identity``) compares ``dmp_lane`` and ``dmp_exchange`` shape by
+shape and layer by layer in both revisions' merged GDS, and against the
+partitions' own GDS.
+
+Timing views and corners
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Use
+   * - ``LEVEL_ss.lib``
+     - SS, 0.63 V, 100 C
+     - setup
+   * - ``LEVEL_tt.lib``
+     - TT, 0.7 V, 25 C
+     - power and clock slew
+   * - ``LEVEL_ff.lib``
+     - FF, 0.77 V, 0 C
+     - hold
+
+Sign-off times both modes at all three corners, with 5% OCV derates early and
+late on cells and nets. Setup closes at SS and hold at FF. The SRAM
+(``fakeram7_256x32``) and the register file (``fakeregfile_128x64``) have
+typical views only, at 0.7 V and 25 C, so at SS and FF the partitions are
+timed with the macros' typical arcs. The lane's and the exchange's
+constraints derate those instances by 10% each way, and the budgets allow
+240 ps of access time. Every corner's view of a partition therefore rests on
+typical macro timing, and real corner views of the macros would move every
+figure that touches them.
+
+Estimates
+---------
+
+The figures below come from the whole sign-off runs of runs record "Outline
+goals and scan order", and the flat figures from the project's flat timing
+check on the same layouts. All of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Exchange
+     - Slice, base
+     - Slice, reduced
+   * - worst setup slack at SS
+     - +69.6 ps
+     - +72.3 ps
+     - +26.1 ps
+     - +34.5 ps
+   * - worst hold slack at FF
+     - +3.7 ps
+     - +5.4 ps
+     - +6.2 ps
+     - +11.5 ps
+   * - flat setup at SS / hold at FF
+     -
+     -
+     - +21.5 / +4.1 ps
+     - +38.3 / +4.1 ps
+
+Every timing figure that touches the SRAM or the register file rests on
+their typical views. The slice's timing is read through the partitions'
+timing views, which carry those views too. Power and IR drop rest on the
+macros' typical views and on the locked macro power of 4 mW for each SRAM
+and 6 mW for each register file, which sign-off adds to what their Liberty
+views give, so every level is judged at 7.0 mW for each SRAM and 11.9 mW for
+each register file. The workload's activity comes from a run without cell
+delays, so glitch power is left out.
 
 Test
 ----
 
-The block has 25 scan chains behind ``scan_in[24:0]`` and ``scan_out[24:0]``,
-with ``scan_en`` and ``scan_mode``. Chains 0 to 15 run through the lanes, 16
-to 19 through the exchange, 20 to 23 through the top's ``clk`` registers and
-24 through its ``pclk`` registers. The constraints of the ``shift`` mode hold
-``scan_en`` and ``scan_mode`` high and time every clock at 10 ns.
+The block has 25 scan chains behind ``scan_in[24:0]`` and
+``scan_out[24:0]``, with ``scan_en`` and ``scan_mode``. Every flop is a scan
+flop, and the chains are inserted by the physical flow, so the RTL has none
+and the hand-off netlist is the one to test from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Clock
+     - Flops a chain
+   * - 0 to 15
+     - lane ``d`` takes chains ``4d`` to ``4d+3``
+     - ``clk``
+     - 507 or 508
+   * - 16 to 19
+     - exchange
+     - ``clk``
+     - 1,448 or 1,449
+   * - 20 to 23
+     - top
+     - ``clk``
+     - 359
+   * - 24
+     - top
+     - ``pclk``
+     - 180
+
+The chain lengths are those of the physical flow's scan reports. The
+``shift`` mode holds ``scan_en`` and ``scan_mode`` high and runs both clocks
+at 10 ns. While either is high, the clock gates pass every edge. The
+project's scan check shifts through every chain of the routed netlists with
+``rst_n`` and ``presetn`` held high. In mission mode keep ``scan_mode`` low,
+because with it high the output buffer's clock gates open and a held decoder
+beat can be overwritten.

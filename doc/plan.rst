@@ -606,9 +606,12 @@ Power
 
 Lanes carry their grid on M1 to M5 with supply pins on M5, and the exchange on
 M1 to M6 with pins on M6. The top adds straps on M6 and M7 and a mesh on M8 and
-M9, fed at flip-chip bumps on a 40 um pitch for each rail, VDD and VSS offset
-by 20 um and aligned to the north-west corner. Each bump is modeled as points
-on the M9 straps under a 16 um pad. The 3% static IR budget is split as 2.5%
+M9, fed at flip-chip bumps on a 40 um pitch for each rail, aligned to the
+north-west corner. The M9 straps of the two rails alternate every 10 um, so a
+VSS bump 20 um from a VDD bump would land on a VDD strap. The VSS bumps lie
+30 um east of the VDD bumps instead (VDD at x = 13.08 + 40k um, VSS at
+x = 43.08 + 40k um). Each bump is modeled as points on the M9 straps under a
+16 um pad. The 3% static IR budget is split as 2.5%
 for the top and 0.5% inside each partition, with 4 mW for each
 ``fakeram7_256x32`` and 6 mW for each ``fakeregfile_128x64``. The eight banks
 alone draw 48 mW in the exchange, so the top's straps are denser over it.
