@@ -90,7 +90,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -302,10 +302,33 @@ check-pins-bad:
 
 .PHONY: check-pins check-pins-bad
 
+# Layout identity of the partitions in both revisions' merged GDS
+
+IDENTITY_BASE := $(BUILD)/slice-base/pnr/finish.gds
+IDENTITY_REDUCED := $(BUILD)/slice-reduced/pnr/finish.gds
+IDENTITY_PARTITIONS := --partition 'dmp_lane*4=$(call pnr_dir,lane)/finish.gds' \
+  --partition 'dmp_exchange*1=$(call pnr_dir,exchange)/finish.gds'
+identity = $(PYTHON) $(CHECK_SCRIPTS)/gds_identity.py check --base $(1) --reduced $(2) --top $(TOP_slice) \
+  $(IDENTITY_PARTITIONS) --threads $(CHECK_THREADS)
+
+check-identity:
+	$(call tool_check,identity,$(call identity,$(IDENTITY_BASE),$(IDENTITY_REDUCED)),$(CHECKS_DIR)/identity/check.log)
+
+# The check must fail on a copy of the base GDS with one 0.1 um box on M2 in the lane, on a spot clear of M2
+IDENTITY_BAD := $(CHECKS_DIR)/identity_bad/slice_base_box.gds
+
+check-identity-bad:
+	@mkdir -p $(dir $(IDENTITY_BAD))
+	$(PYTHON) $(CHECK_SCRIPTS)/gds_identity.py add-box --gds $(IDENTITY_BASE) --cell dmp_lane --layer 20/0 \
+	  --x 36.0 --y 30.0 --size 0.1 --out $(IDENTITY_BAD)
+	$(call expect_failure,$@,$(call identity,$(IDENTITY_BASE),$(IDENTITY_BAD)),$(CHECKS_DIR)/identity_bad/check.log,identity: FAIL dmp_lane .*layer 20/0 differs)
+
+.PHONY: check-identity check-identity-bad
+
 # All checks, and the bad inputs that each must fail on
 
-CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins
-CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-identity
+CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-identity-bad check-handoff-sdc-bad
 
 checks:
 	@passed=0; failed=0; \
