@@ -118,6 +118,11 @@ define signoff_rules
 signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
 
+# The run alone, on layouts already built, so that runs side by side never
+# check the same stamps at once
+signoff-run-$(1):
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
+
 # Run the sign-off only where no run exists of the files as they are now
 signoff-current-$(1): gds-$(1)
 	@if $(PYTHON) scripts/signoff_current.py $(BUILD)/signoff/$$(call signoff_name,$(1))/report.json; then \
@@ -125,7 +130,7 @@ signoff-current-$(1): gds-$(1)
 	else \
 	  $(MAKE) --no-print-directory signoff-$(1); \
 	fi
-.PHONY: signoff-$(1) signoff-current-$(1)
+.PHONY: signoff-$(1) signoff-run-$(1) signoff-current-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -157,10 +162,10 @@ SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE)
 signoff:
 	@rm -f $(SIGNOFF_LOGS)/times.txt
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
-	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-exchange' \
+	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
 	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice')
-	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=7 signoff-slice' \
-	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=7 signoff-slice')
+	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=7 signoff-run-slice' \
+	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=7 signoff-run-slice')
 	$(call side_by_side,'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
 	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
 	@for run in lane exchange slice-base slice-reduced; do \
