@@ -228,6 +228,18 @@ handoff-reports: $(addprefix signoff-current-,$(LEVELS))
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports, $$(find $(HANDOFF) -type f | wc -l) files listed in SHA256SUMS"
 
+# Pictures in the documents: the partitions at 900 pixels across, and the
+# slice's small pictures of both revisions
+DOC_PICTURE_WIDTH := 900
+
+doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.odb
+	$(foreach level,$(BLOCKS),QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call pnr_dir,$(level))/finish.def PICTURE_PNG=doc/images/$(level).png \
+	  PICTURE_WIDTH=$(DOC_PICTURE_WIDTH) PICTURE_LEFS="$(call level_lefs,$(level))" $(PICTURE_TOOL) -gui -no_init scripts/layout_picture.tcl;)
+	$(MAKE) --no-print-directory SLICE_REVISION=base picture-slice
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced picture-slice
+	cp $(BUILD)/slice-base/pnr/finish_small.png doc/images/slice.png
+	cp $(BUILD)/slice-reduced/pnr/finish_small.png doc/images/slice_reduced.png
+
 # Continuous integration
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
@@ -261,4 +273,4 @@ clean:
 
 FORCE:
 
-.PHONY: all handoff handoff-reports help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE
+.PHONY: all doc-pictures handoff handoff-reports check-handoff-sdc-bad help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE

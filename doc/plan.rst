@@ -601,6 +601,16 @@ row (de-interleaver), each facing a channel of about 22.5 um. Each bank's
 pins lie midway between two M5 tracks, so the router reaches them on M4. Every macro keeps
 room for about five hold buffers on each input.
 
+.. figure:: images/lane.png
+
+   Lane after routing, with its SRAMs at the west and east edges and the pin
+   field above them (drawn by ``make doc-pictures``)
+
+.. figure:: images/exchange.png
+
+   Exchange after routing, with the interleaver banks in the north row and
+   the de-interleaver banks in the south row (drawn by ``make doc-pictures``)
+
 Power
 -----
 
