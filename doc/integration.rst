@@ -77,8 +77,9 @@ are written from the constraints without their ``set_driving_cell`` lines,
 because a driving cell on the clock port would be counted into every arc.
 Your own constraints give the real drivers.
 
-The kit has one set of RC rules, so the three SPEF files of a level hold the
-same extraction. Each is written in the session of its corner.
+The kit has one set of RC rules, so the three SPEF files of a level come from
+the same extraction, each written in the session of its corner. They agree
+but for the last digit or two of a few dozen values.
 
 The ``reports/`` folder holds, for the whole sign-off run of each level
 (``lane``, ``exchange`` and ``slice-base`` or ``slice-reduced``), the
@@ -386,7 +387,7 @@ registers to within 5 ps of the mean at its own registers, or as near as one
 buffer can (specification, Clock trees).
 
 Sign-off measured the clocks below in the whole sign-off runs of runs record
-"Outline goals and scan order". The mean arrival is at the level's
+"Release 1.0". The mean arrival is at the level's
 registers, and port skew is the largest distance of a register on a port
 path from that mean, held to 5% of the period in ``func`` (47.05 ps).
 
@@ -428,7 +429,7 @@ On the flat slice, the project's clock skew check found the mean arrivals of
 ``clk`` at the top's registers and at each partition copy within 11.4 ps of
 each other at SS and 12.0 ps at FF in the base revision, and within 17.2 ps
 and 6.0 ps in the reduced one, against a limit of 25 ps (runs record
-"Outline goals and scan order").
+"Release 1.0").
 
 Power
 -----
@@ -473,7 +474,7 @@ the top and 0.5% inside each partition, and the locked sign-off limits hold
 each level to its share. The partitions are measured with ideal supplies at
 their own pins, and the slice with its partitions drawing current at their
 pins and with its supply at the bump points. The figures below come from the
-whole sign-off runs of runs record "Outline goals and scan order", with power
+whole sign-off runs of runs record "Release 1.0", with power
 taken at the typical corner on the workload run.
 
 .. list-table::
@@ -598,8 +599,8 @@ figure that touches them.
 Estimates
 ---------
 
-The figures below come from the whole sign-off runs of runs record "Outline
-goals and scan order", and the flat figures from the project's flat timing
+The figures below come from the whole sign-off runs of runs record "Release
+1.0", and the flat figures from the project's flat timing
 check on the same layouts. All of them are estimates.
 
 .. list-table::

@@ -20,3 +20,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 011,exchange,sign-off PASS,5545eb9,+72.3,0,+5.4,0,0,45.8,21040,011-outline-and-scan-order.rst
 011,slice,sign-off PASS (base),5545eb9,+26.1,0,+6.2,0,0,66.9,19520,011-outline-and-scan-order.rst
 011,slice,sign-off PASS (reduced),5545eb9,+34.5,0,+11.5,0,0,73.0,19987,011-outline-and-scan-order.rst
+012,lane,release sign-off PASS,bfa7f31,+69.6,0,+3.7,0,0,51.5,9470,012-release-1.0.rst
+012,exchange,release sign-off PASS,bfa7f31,+72.3,0,+5.4,0,0,45.8,21040,012-release-1.0.rst
+012,slice,release sign-off PASS (base),bfa7f31,+26.1,0,+6.2,0,0,66.9,19520,012-release-1.0.rst
+012,slice,release sign-off PASS (reduced),bfa7f31,+34.5,0,+11.5,0,0,73.0,19987,012-release-1.0.rst

@@ -16,16 +16,18 @@ in [doc/interface.rst](doc/interface.rst), the review findings are in
 [doc/design_review.rst](doc/design_review.rst), and the hand-off is described
 in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-Both revisions are signed off from commit 5545eb9: the lane, the exchange and
-the slice in its base and reduced revisions each end SIGNOFF PASS in a whole
-sign-off run, and every locked outline goal is met (runs record "Outline
-goals and scan order"). The lane and the exchange are the same layouts in
-both revisions. The RTL is frozen at commit 67bc646 (runs record "RTL
-freeze"). The figures below come from those runs and from the project's
-checks on their signed-off layouts. Where two figures are given for the
-slice, the first is the base revision's and the second the reduced one's.
+Release 1.0 is commit bfa7f31. On a fresh clone of that commit,
+`make signoff RELEASE=1` rebuilt every level of both revisions from the RTL,
+and `signoff run --release` ended SIGNOFF PASS on the lane, the exchange and
+the slice in its base and reduced revisions. The project's checks passed on
+the signed-off layouts, among them the partition layout identity of both
+revisions and the pin comparison, and the hand-off of both revisions was
+built with its checksums (runs record "Release 1.0"). Every figure below
+comes from that run, and the commits after it change only documents and
+records. Where two figures are given for the slice, the first is
+the base revision's and the second the reduced one's.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -34,26 +36,50 @@ IR drop rest on the macros' typical views and on the locked macro power.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 941 ps, slack >= 0 | lane +69.6 ps, exchange +72.3 ps, slice +26.1 / +34.5 ps (est.); flat +21.5 / +38.3 ps (est.) | sign-off slack; `make check-flat-timing` |
-| Hold at FF | slack >= 0 | lane +3.7 ps, exchange +5.4 ps, slice +6.2 / +11.5 ps (est.); flat +4.1 / +4.1 ps (est.) | sign-off slack; `make check-flat-timing` |
-| Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | testbench run `test=workload` |
+| Setup at SS, func | 941 ps, slack >= 0 | lane +69.6 ps, exchange +72.3 ps, slice +26.1 / +34.5 ps (est.); flat +21.5 / +38.3 ps (est.) | release sign-off, slack; `make check-flat-timing` |
+| Hold at FF | slack >= 0 | lane +3.7 ps, exchange +5.4 ps, slice +6.2 / +11.5 ps (est.); flat +4.1 / +4.1 ps (est.) | release sign-off, slack; `make check-flat-timing` |
+| Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | release sign-off, bench (testbench run `test=workload`) |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | `make check-latency` |
 | SLVT share | <= 35% of cells | 0.5% overall, 1.7% at most in a level | `make check-vt` |
-| Die area, lane / exchange / slice | at most 4,500 / 13,550 / 51,600 um2 | 4,454.7 / 13,103.3 / 50,207.5 and 46,148.6 um2 | sign-off goals |
+| Die area, lane / exchange / slice | at most 4,500 / 13,550 / 51,600 um2 | 4,454.7 / 13,103.3 / 50,207.5 and 46,148.6 um2 | release sign-off, goals |
 | Utilization, lane / exchange | 51.0 to 52% / 45.0 to 46% | 51.5% / 45.8% | `make check-layout` |
 | Channels between partitions | <= 12 um | 10.2 to 10.6 um | `make check-layout` |
 | Clock means across partitions | within 25 ps | 11.4 / 17.2 ps at SS, 12.0 / 6.0 ps at FF | `make check-clock-skew` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.19%, exchange 0.31%, slice 1.99% / 2.09% (est.) | sign-off ir |
-| Power at the workload | | lane 20.3 mW, exchange 105.5 mW, slice 201.7 / 202.1 mW (est.) | sign-off power |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.19%, exchange 0.31%, slice 1.99% / 2.09% (est.) | release sign-off, ir |
+| Power at the workload | | lane 20.3 mW, exchange 105.5 mW, slice 201.7 / 202.1 mW (est.) | release sign-off, power |
 | Reduced revision | south edge 8% up, pins, tracks and lanes in place | 12.42 um up; 1,733 pins in place, 52 scan pins at the same x | `make check-pins` |
-| DRC beyond a stock block, LVS | none, clean | 0 and clean at every level (slice DRC on 106 of 528 and 99 of 495 windows) | sign-off drc, lvs |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 20/20 | sign-off coverage, mutants at the slice |
-| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,819 / 18,143 / 14,835 and 15,693 routed, without taps and fill | `make check-vt` |
+| Lane GDS in both revisions | identical | lane and exchange identical on 47 layers, in both revisions and against their own GDS | `make check-identity` |
+| DRC beyond a stock block, LVS | none, clean | 0 and clean at every level | release sign-off, drc and lvs |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 20/20 | release sign-off, coverage and mutants at the slice |
+| Cells, lane / exchange / top's own | 21,000 / 22,500 / 10,000 planned | 8,819 / 18,143 / 14,835 and 15,693 routed, without taps and fill | release sign-off, placement |
 
-No sign-off item is open ([signoff/pending](signoff/pending) is empty). The
-known weaknesses, such as the surviving mutants and a testbench that takes
-36 to 45 s of its 40 s budget under load, are described in the records under
-[runs/](runs/).
+### Closed
+
+Every exit criterion of the requirements is met. Both revisions reach SIGNOFF
+PASS at every level with the release bars, the pin comparison shows no change
+on the west, north and east edges, the lane's and the exchange's layouts are
+identical in both revisions, and `make` builds the hand-off of both
+revisions: GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode of
+every level, the sign-off reports and the runs tables. No sign-off item is
+open ([signoff/pending](signoff/pending) is empty).
+
+### Open
+
+- Every timing, power and IR figure is an estimate, since the kit's SRAM and
+  register file have typical views only.
+- The base revision's setup margin is thin (+26.1 ps), on feedthrough inputs
+  that cross a lane on M6, where no buffer can stand.
+- Two mutants survive: the lane's clock gate test enable, which no port can
+  observe, and the exchange's 15-beat start term, which never binds in this
+  read-out (specification, Clocks, resets and modes; Output buffer and slot
+  start rule).
+- The testbench's runs took 32.8 to 38.2 s in the release run, within
+  sign-off's 40 s aim, but up to 44.8 s in earlier runs on a busier machine.
+  The FRAMES counter's wrap at 65,536 is not simulated.
+- DRC runs on a sample of each die's windows (slice 106 of 528 and 99 of
+  495), as sign-off draws them.
+
+The records under [runs/](runs/) give the history and every known weakness.
 
 ## Tools
 
@@ -77,5 +103,6 @@ under /var/cache, or let make create it as a plain folder.
 | `make checks` | the project's own checks, each with its bad input |
 | `make sim` | the testbench in the simulator, one run for each entry of `designs/slice.json` |
 | `make early` | the early sign-off of every level |
-| `make` or `make handoff` | every level rebuilt to GDS, and its views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) collected in `build/handoff/base` |
-| `make signoff` | every level rebuilt to GDS and its whole sign-off, one level at a time, then `make checks` on the signed-off layouts |
+| `make` | the hand-off of both revisions in `build/handoff/base` and `build/handoff/reduced`: each level's GDS, LEF, Liberty, clock arrivals and SPEF by corner, netlist and SDC by mode, and the sign-off reports, with a `SHA256SUMS` file; a level's sign-off runs only where no run of its current files exists |
+| `make signoff` | every level rebuilt to GDS with its views, the whole sign-off of the lane, the exchange and both slice revisions (the partitions' runs beside the slice layouts, the two slice runs beside each other), the project's checks, then the hand-off; `RELEASE=1` applies the release bars, and each step's log and time is in `build/logs` |
+| `make doc-pictures` | the layout pictures in `doc/images` |
