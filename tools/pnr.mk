@@ -38,7 +38,7 @@ pnr_env = PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
 $(call pnr_dir,$(1))/$(2).sha: FORCE $(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS)))
-	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
+	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/pins/*.txt) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
 
 $(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).sha
 	@echo "pnr: $(1) $(2)"
@@ -60,8 +60,8 @@ endif
 
 # Abstract views of a finished level: the LEF, then each corner's timing view
 # and parasitics in a session of its own, then each mode's constraints
-abstract_views = $(call pnr_dir,$(1))/abstract/$(1).lef \
-  $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt $(call pnr_dir,$(1))/abstract/$(1)_$(corner).spef) \
+abstract_views = $(call pnr_dir,$(1))/abstract/$(1).lef $(call pnr_dir,$(1))/abstract/$(1).spef \
+  $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) \
   $(foreach mode,func shift,$(call pnr_dir,$(1))/abstract/$(1).$(mode).sdc)
 
 define pnr_abstract_rules
