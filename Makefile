@@ -192,7 +192,7 @@ handoff_libs = $(call flat_libs,SS) $(if $(filter slice,$(1)),$(foreach block,$(
 # $(call handoff_sdc,LEVEL,SDC,NETLIST,SPEF): read constraints alone on a level's netlist and parasitics
 handoff_sdc = HANDOFF_SDC=$(2) HANDOFF_TOP=$(call level_top,$(1)) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
   HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/handoff_sdc.tcl
-handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1)_ss.spef),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2).log)
+handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1).spef),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2).log)
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
@@ -210,7 +210,7 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
 # The hand-off check must fail on the project's own constraints, which source a file
 check-handoff-sdc-bad:
-	$(call expect_failure,$@,$(call handoff_sdc,lane,constraints/lane.func.sdc,$(call pnr_dir,lane)/finish.v,$(call pnr_dir,lane)/abstract/lane_ss.spef),$(CHECKS_DIR)/handoff_bad/check.log,handoff: FAIL lane.func.sdc is not plain SDC)
+	$(call expect_failure,$@,$(call handoff_sdc,lane,constraints/lane.func.sdc,$(call pnr_dir,lane)/finish.v,$(call pnr_dir,lane)/abstract/lane.spef),$(CHECKS_DIR)/handoff_bad/check.log,handoff: FAIL lane.func.sdc is not plain SDC)
 
 # Sign-off reports for the hand-off: each level's report, its IR logs and its
 # setup and hold reports by mode and corner, from runs of the current files

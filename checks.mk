@@ -302,6 +302,25 @@ check-pins-bad:
 
 .PHONY: check-pins check-pins-bad
 
+# Die and pins of both revisions against release 1.0's pin lists, which
+# scripts/checks/release_pins.py extract wrote from that release's layouts
+
+RELEASE_PINS := flow/slice/pins/release-1.0
+release_pins = $(PYTHON) $(CHECK_SCRIPTS)/release_pins.py compare --def $(1) --list $(2)
+
+check-release-pins:
+	$(call tool_check,pins,$(call release_pins,$(call revision_def,base),$(RELEASE_PINS)-base.txt),$(CHECKS_DIR)/release_pins/base.log)
+	$(call tool_check,pins,$(call release_pins,$(call revision_def,reduced),$(RELEASE_PINS)-reduced.txt),$(CHECKS_DIR)/release_pins/reduced.log)
+
+# The check must fail on the base layout with the case file's pin moved
+check-release-pins-bad:
+	@mkdir -p $(CHECKS_DIR)/release_pins_bad
+	$(PYTHON) $(CHECK_SCRIPTS)/pin_compare.py move --def $(call revision_def,base) --pin '$(PIN_BAD_NAME)' \
+	  --dx $(PIN_BAD_DX) --out $(CHECKS_DIR)/release_pins_bad/base_moved.def
+	$(call expect_failure,$@,$(call release_pins,$(CHECKS_DIR)/release_pins_bad/base_moved.def,$(RELEASE_PINS)-base.txt),$(CHECKS_DIR)/release_pins_bad/check.log,pins: FAIL pin $(subst [,\[,$(subst ],\],$(PIN_BAD_NAME))) at)
+
+.PHONY: check-release-pins check-release-pins-bad
+
 # Layout identity of the partitions in both revisions' merged GDS
 
 IDENTITY_BASE := $(BUILD)/slice-base/pnr/finish.gds
@@ -327,8 +346,8 @@ check-identity-bad:
 
 # All checks, and the bad inputs that each must fail on
 
-CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-identity
-CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-identity-bad check-handoff-sdc-bad
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-release-pins check-identity
+CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad
 
 checks:
 	@passed=0; failed=0; \

@@ -34,6 +34,15 @@ feed each from the flip-chip bumps above it. The ports and registers are
 described in the interface document, and the internal design in the
 specification.
 
+From release 1.1 every level carries spare cells (12 clusters of 13 cells in
+each lane, 24 in the exchange and 18 in the top), so that a functional fix after the
+base layers are made needs new metal and via masks only. They are named
+``spare_*`` in the netlists and the layout, with open outputs and inputs on
+tie cells, and the spare flops are sinks of ``clk`` outside every scan chain.
+Release 1.1 keeps release 1.0's outline and every pin of the slice in both
+revisions. Its lanes are 0.648 um wider and its exchange 0.54 um taller, so
+the channels between the lane columns are 9.9 um.
+
 Hand-off views
 --------------
 
@@ -62,8 +71,8 @@ below, and the partitions' files are the same in both revisions.
        count, minimum, mean and maximum in ps from the clock port
    * - ``dmp_LEVEL.v``
      - routed netlist, with the partitions as instances at the slice
-   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - parasitics extracted from the routed layout
+   * - ``LEVEL.spef``
+     - parasitics extracted from the routed layout, for every corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the level's constraints in each mode, with every port budget
        resolved (see Constraints and port budgets)
@@ -77,9 +86,16 @@ are written from the constraints without their ``set_driving_cell`` lines,
 because a driving cell on the clock port would be counted into every arc.
 Your own constraints give the real drivers.
 
-The kit has one set of RC rules, so the three SPEF files of a level come from
-the same extraction, each written in the session of its corner. They agree
-but for the last digit or two of a few dozen values.
+The kit has one set of RC rules (the platform's OpenRCX rules, with a single
+model and no named RC corner), so each level hands off one SPEF file, which
+serves every corner, and the three timing views are computed from it. Up to
+release 1.0 each corner's session extracted again, and the three files agreed
+but for the last digits of a few dozen coupling values: the extractor's
+output changes with the Liberty corner loaded in the session. Extractions of
+the lane with no Liberty, with SS and with FF loaded gave three files that
+differ in 120 of about 78,600 lines, and each repeated exactly at 4 threads.
+The base slice's three files were equal. The file is now extracted once, in
+the session that writes the LEF with the SS Liberty loaded.
 
 The ``reports/`` folder holds, for the whole sign-off run of each level
 (``lane``, ``exchange`` and ``slice-base`` or ``slice-reduced``), the

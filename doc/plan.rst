@@ -552,7 +552,13 @@ without fill and decap, as the layout check counts it.
      - 2,179 / 0.515 = 4,231 um2 (4,190 to 4,273 um2 for 52% to 51%); height
        42 um SRAM + 2 um halo + 13 um pin field (120 LLR pins at 0.096 um);
        0.54 um to the west and east edges and 1.08 um to the north and south
-     - 72.6 x 58.3 um core, 73.656 x 60.48 um die (4,454.7 um2)
+     - 72.6 x 58.3 um core, 73.656 x 60.48 um die (4,454.7 um2) at release 1.0
+   * - lane with spare cells
+     - 12 to 14 clusters add 14.7 to 17.1 um2, and the routed repair then
+       took 2,200 to 2,225 um2 in four trials, so the core grows by 12 sites
+       in width (the reduced revision leaves no room for a taller lane) to
+       hold 52% at the most; 2,203.7 um2 (51.6%) at release 1.1
+     - 73.2 x 58.3 um core, 74.304 x 60.48 um die (4,493.9 um2)
    * - exchange area
      - routed exchange with its chains stitched by clock leaf, 5,670 to
        5,770 um2 in four trials
@@ -560,7 +566,12 @@ without fill and decap, as the layout check counts it.
    * - exchange core
      - 5,745 / 0.455 = 12,626 um2; four upright banks of 8.36 um and five
        channels of 22.5 um across, two rows of 33.6 um banks
-     - 145.8 x 86.4 um core, 147.96 x 88.56 um die (13,103 um2)
+     - 145.8 x 86.4 um core, 147.96 x 88.56 um die (13,103 um2) at release 1.0
+   * - exchange with spare cells
+     - 24 clusters add 29.4 um2, which took the release 1.0 exchange to
+       46.0%; two rows more give 5,770.6 um2 over 12,676 um2 (45.5%) at
+       release 1.1
+     - 145.8 x 86.9 um core, 147.96 x 89.1 um die (13,183 um2)
    * - lane stack
      - 2 x 60.48 + 10 um channel + 2 x 5 um pin clearance
      - 141.0 um
@@ -572,12 +583,14 @@ without fill and decap, as the layout check counts it.
      - 12.4 um
    * - die width
      - 5.184 + 2 x 73.656 + 10.584 + 10.584 + 147.96 + 5.184, with every
-       partition's corner on the 0.432 um grid of the pin tracks
+       partition's corner on the 0.432 um grid of the pin tracks; from
+       release 1.1, 5.184 + 2 x 74.304 + 9.936 + 9.936 + 147.96 + 5.184 with
+       every corner where it was
      - 326.808 um (2.13 : 1, 50,208 um2)
 
 The lanes form a 2 by 2 block on the west side, XI and XQ in the west column
 and YI and YQ in the east column, north row first, with 10.2 um between the
-rows and 10.6 um between the columns. The exchange sits east of them against
+rows and 9.9 um between the columns (10.6 um up to release 1.0). The exchange sits east of them against
 the east edge, and the top's own logic sits in the north-east region above
 the exchange (157 x 36.5 um). The sequencer is fenced in the channel between
 the lane rows, beside the equalizer pins, because its handshake paths start
@@ -590,7 +603,11 @@ east edge beside the exchange, the ``ft_out`` pins on the east edge beside the
 north-east region on M4 and M6, and the equalizer and ``ft_in`` pins on the
 west edge. APB, clocks and resets are on the north edge and scan on the south
 edge. Every west, north and east pin and every partition lies above the
-reserved south band.
+reserved south band. The pin groups of the floorplan gave the pins of release
+1.0. From release 1.1 the floorplan takes every pin from that release's pin
+list instead, because the pin placer follows the partitions' pins, and a
+wider lane moved 1,600 of them. ``make check-release-pins`` holds both
+revisions' die and pins to the lists of release 1.0.
 
 Lane pins are samples on the west edge, the LLR buses on the east edge,
 control and tables on the north edge and scan on the south edge. The lane's
@@ -638,6 +655,128 @@ strap pitch over them (2.16 um on the exchange's M6 pins, 4.32 um on the
 lanes' M5 pins). The top then draws a partition's current along its bars, as
 the partition's own grid spreads it, and not at the partition's center line.
 The whole bars keep the top's via arrays as wide as its straps.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a functional fix after the base
+layers are made needs new metal and via masks only. They are placed after
+global placement and before the clock tree, in clusters on an even grid over
+the level's standard-cell area. A cluster holds one cell of each kind that
+small fixes take, two of the most used ones, and its own ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Use
+   * - ``NAND2xp5``
+     - 2
+     - low
+     - any function, with the inverters
+   * - ``NOR2xp33``
+     - 2
+     - high
+     - any function, with the inverters
+   * - ``INVx2``
+     - 2
+     - high
+     - polarity, and a constant with a tie
+   * - ``AO21x1``
+     - 1
+     - low
+     - an AND-OR term, a mux with an inverter and a NAND
+   * - ``OA21x2``
+     - 1
+     - high
+     - an OR-AND term, such as a forced or held bit
+   * - ``XOR2xp5``
+     - 1
+     - high
+     - a compare, a parity or a conditional inversion
+   * - ``BUFx4``
+     - 1
+     - low
+     - a long wire or a load
+   * - ``SDFHx1``
+     - 1
+     - low (D, SI, SE)
+     - a pipeline stage; clocked by ``clk``, in no chain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - none
+     - the cluster's ties, and constants for a fix
+
+The kit has no 2:1 mux cell, so a mux takes an AO21 with a NAND and an
+inverter. A cluster is 13 cells and 1.22 um2, 4.5 um wide in one row.
+
+The number of clusters of a level is 1.75% of the level's cells at release
+1.0 over 13, rounded. The grid divides the core into even columns and rows of
+about one pitch. Each cell of the grid takes one cluster, at the place on a
+row nearest the cell's middle that holds the whole cluster, within half a
+pitch in x and in y. A middle on a macro or a partition so moves to the
+channel or the rows beside it, and a cell with no row within reach, or only
+rows of the south band, takes none. Of all pitches, the grid is the one whose
+clusters come nearest the number asked, the finer one on a tie, since a
+cluster short costs a fix more than one over costs area. The legalizer then
+settles each cluster in its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at release 1.0
+     - Clusters asked
+     - Grid
+     - Clusters placed
+     - Spare cells
+   * - lane
+     - 8,819
+     - 12
+     - 4 x 3 at 17.1 um
+     - 12
+     - 156
+   * - exchange
+     - 18,143
+     - 24
+     - 6 x 4 at 22.8 um
+     - 24
+     - 312
+   * - slice top, base
+     - 14,835
+     - 20
+     - 7 x 3 at 43.6 um
+     - 18
+     - 234
+   * - slice top, reduced
+     - 15,693
+     - 20
+     - 7 x 3 at 44.4 um
+     - 18
+     - 234
+
+At the top, the grid's cells that fall on partitions take their clusters in
+the rows beside them: the strip above the south band, the channel between
+the lane rows, the strip north of the lanes, the channel west of the
+exchange and the north-east region. The three cells over the middle of the
+exchange have no row within reach and take none.
+
+Every spare cell is named ``spare_NN_KIND``, with NN the cluster and KIND the
+cell, and the tie nets ``spare_NN_low`` and ``spare_NN_high``. The gates and
+ties are marked dont-touch, and so are the tie nets, so that repair neither
+removes nor buffers them. The flop is left free, since the tree builder
+stops at a dont-touch sink, and its clock joins ``clk`` so that the tree
+takes it as a sink and a fix that uses it changes no clock wiring. Spare
+outputs stay open. The scan stitching leaves spare flops out of the chains.
+Spare cells count in utilization.
+
+A fix uses spares by metal and vias alone. Each input that the fix needs is
+taken off its tie net and joined to the fix's net, each output drives a net
+of the fix, and unused spares stay tied. The base layers, every placement and
+the clock tree stay as they are, which sign-off's frozen check proves against
+the release's routed layout.
 
 Reduced revision
 ----------------

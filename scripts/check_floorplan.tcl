@@ -382,9 +382,14 @@ proc chain_members {block scan_in scan_out} {
 }
 source $flow_dir/common/scan.tcl
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_scan_master [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set plain_flops 0
@@ -421,9 +426,9 @@ foreach chain $scan_chains {
   }
 }
 if {$chained == $scan_flops} {
-  pass "every scan flop on a chain"
+  pass "every scan flop on a chain, $spare_flops spare flops off the chains"
 } else {
-  fail "$chained of $scan_flops scan flops on chains"
+  fail "$chained of $scan_flops scan flops on chains, $spare_flops spare flops beside them"
 }
 
 # Scan enable through a buffer tree

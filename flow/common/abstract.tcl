@@ -1,8 +1,8 @@
 # Abstract views of a finished level
 #
-# Each corner's timing view and parasitics are written in a session that has
-# loaded that corner alone, the LEF in a session of its own, and each mode's
-# constraints in a session with every corner loaded.
+# The LEF and the parasitics are written in a session of their own, each
+# corner's timing view in a session that has loaded that corner alone, and
+# each mode's constraints in a session with every corner loaded.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -20,12 +20,19 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $bars_lef
   puts [exec python3 $flow_dir/common/split_supply_pins.py $bars_lef --out [block_view $level lef] \
     --layer $supply_pin_layer --length $abstract_pin_piece]
+
+  # Extract once for every corner, since the kit has one set of RC rules. The
+  # extractor's coupling values change in their last digits with the Liberty
+  # corner loaded, so the corner sessions read this file and extract nothing.
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/$level.spef
 } elseif {$view in {func shift}} {
   # Resolve the budgets' reference to the mean clock arrival into plain
   # commands, with the register clock pin chosen over every corner
   source $platform_dir/setRC.tcl
   foreach corner $corners {
-    read_spef -corner $corner $view_dir/${level}_$corner.spef
+    read_spef -corner $corner $view_dir/$level.spef
   }
   set ::clock_tree_built 1
   read_sdc $::env(PNR_MODE_SDC)
@@ -33,11 +40,9 @@ if {$view eq "lef"} {
   write_sdc -no_timestamp -digits 4 $view_dir/$level.$view.sdc
   log_step "$level constraints of mode $view written for corners $corners"
 } else {
-  # Time the extracted wires
+  # Time the wires of the LEF session's extraction
   source $platform_dir/setRC.tcl
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $view_dir/${level}_$view.spef
-  read_spef $view_dir/${level}_$view.spef
+  read_spef $view_dir/$level.spef
 
   # Read the constraints without their port drivers. A driving cell on the clock
   # port would be counted into every arc of the timing model, which the top then

@@ -253,7 +253,7 @@ proc stitch_scan_chains {chains first_stage_pattern report {order_by location}} 
   set domains [dict create]
   set unclocked {}
   foreach inst [$block getInsts] {
-    if {![is_scan_master [[$inst getMaster] getName]]} {
+    if {![is_scan_master [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set source [clock_source [$inst findITerm CLK]]

@@ -16,6 +16,10 @@ repair_design -case_ports
 foreach band $bands {
   odb::dbBlockage_destroy $band
 }
+
+# Add the spare clusters before legalization
+source $flow_dir/common/spares.tcl
+insert_spare_cells $spare_clusters $spare_clock_port
 detailed_placement
 check_placement -verbose
 

@@ -4,9 +4,10 @@ set top_module dmp_exchange
 set level_macros {fakeregfile_128x64}
 set level_blocks {}
 
-# Floorplan, sized for 45.5% at the finish
-set die_area {0 0 147.96 88.56}
-set core_area {1.08 1.08 146.88 87.48}
+# Floorplan, sized for 45.5% at the finish with the spare cells. Two rows
+# taller than release 1.0's, which reached 45.8% without them.
+set die_area {0 0 147.96 89.1}
+set core_area {1.08 1.08 146.88 88.02}
 set macro_halo 2.0
 set utilization_limit 46
 
@@ -70,6 +71,10 @@ set scan_leaf_order 1
 
 # Placement
 set place_density 0.60
+
+# Spare cells: 24 clusters of 13, about 1.75% of the 18,143 cells of release 1.0
+set spare_clusters 24
+set spare_clock_port clk
 
 # Clock tree: estimates on M5, a BUFx12f root, buffers only so that every leaf keeps the clock's sense
 set clock_wire_layer M5

@@ -4,11 +4,14 @@ set top_module dmp_lane
 set level_macros {fakeram7_256x32}
 set level_blocks {}
 
-# Floorplan, sized for 51.5% at the finish. The core keeps 0.54 um to the
+# Floorplan, sized for 51.1 to 51.7% at the finish with the spare cells,
+# twelve sites wider than release 1.0's. With the spares the routed repair
+# swings between 2,200 and 2,225 um2 of cells, as one endpoint of the scan
+# paths ends above or under its hold margin. The core keeps 0.54 um to the
 # west and east edges, since margins of 1.08 um would take the die past its
 # outline of 4,500 um2.
-set die_area {0 0 73.656 60.48}
-set core_area {0.54 1.08 73.116 59.4}
+set die_area {0 0 74.304 60.48}
+set core_area {0.54 1.08 73.764 59.4}
 set macro_halo 2.0
 set utilization_limit 52
 
@@ -63,6 +66,10 @@ set scan_leaf_order 1
 
 # Placement
 set place_density 0.62
+
+# Spare cells: 12 clusters of 13, about 1.75% of the 8,819 cells of release 1.0
+set spare_clusters 12
+set spare_clock_port clk
 
 # Clock tree: estimates on M5, a BUFx12f root, buffers only so that every leaf keeps the clock's sense
 set clock_wire_layer M5

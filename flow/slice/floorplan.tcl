@@ -37,7 +37,8 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $block_halo -halo_width_y $block_halo
 
 # Create every pin from a list of boxes in database units, moving those that
-# lie below the die up by the shift
+# lie below the die up by the shift. A line is a pin's name, layer and box,
+# with or without a leading "pin"; comments and the die line are skipped.
 proc copy_base_pins {list_file shift} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -47,6 +48,12 @@ proc copy_base_pins {list_file shift} {
   set moved 0
   set channel [open $list_file]
   foreach line [split [string trim [read $channel]] \n] {
+    if {[string match #* $line] || [lindex $line 0] eq "die"} {
+      continue
+    }
+    if {[lindex $line 0] eq "pin"} {
+      set line [lrange $line 1 end]
+    }
     lassign $line name layer x0 y0 x1 y1
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -69,15 +76,18 @@ proc copy_base_pins {list_file shift} {
       error "port [$bterm getName] has no pin in the base revision's list"
     }
   }
-  log_step "pins: $kept kept from the base revision, $moved south pins moved up by $shift um"
+  log_step "pins: $kept kept from [file tail $list_file], $moved south pins moved up by $shift um"
 }
 
-# Place pins by side in the base revision, and write them down for the
+# Take the base revision's pins from release 1.0's list, so that a change
+# inside a partition moves no pin of the slice, and write them down for the
 # reduced one, which takes every pin from that list: west, north and east
-# pins where they were, south pins as far up as the die's edge
+# pins where they were, south pins as far up as the die's edge. The pin
+# groups gave release 1.0's list, and the pin placer moves pins with the
+# partitions' pins.
 set pin_list $out_dir/reports/pins.txt
 if {$revision eq "base"} {
-  place_pin_groups $pin_groups $pin_hor_layers $pin_ver_layers
+  copy_base_pins [file normalize $flow_dir/slice/pins/$release_pins-base.txt] 0.0
   set channel [open $pin_list w]
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach bpin [$bterm getBPins] {

@@ -56,6 +56,9 @@ buffer_logic_ports $hold_buffer {clk pclk scan_en scan_mode}
 global_placement -timing_driven -density $place_density -incremental
 estimate_parasitics -placement
 repair_design -case_ports
+# Add the spare clusters before legalization
+source $flow_dir/common/spares.tcl
+insert_spare_cells $spare_clusters $spare_clock_port
 detailed_placement
 check_placement -verbose
 

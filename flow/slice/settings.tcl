@@ -40,7 +40,7 @@ set block_halo 1.0
 
 # Regions of the top's own cells. The sequencer sits in the channel between
 # the lane rows, near the equalizer pins and the lanes' control pins.
-set lane_channel {78.84 17.472 89.424 148.608}
+set lane_channel {79.488 17.472 89.424 148.608}
 set sequencer_region {41.04 77.952 78.84 88.128}
 set north_east_region {173.664 116.032 325.728 152.55}
 set channel_registers {ft_stage1_q*}
@@ -55,7 +55,9 @@ set pin_ver_layers {M5 M7}
 
 # Pins by side: edge, stretch in um, port patterns. West, north and east pins
 # stay above the south band, the equalizer handshake beside the sequencer and
-# ft_out beside the north-east region.
+# ft_out beside the north-east region. They gave the pins of release 1.0,
+# whose list the floorplan now reads.
+set release_pins release-1.0
 set pin_groups {
   {left   79.0  87.0 {eq_valid eq_sof eq_ready}}
   {left   12.8 152.0 {eq_data* ft_in*}}
@@ -100,6 +102,11 @@ set scan_leaf_order 0
 
 # Placement
 set place_density 0.55
+
+# Spare cells: 20 clusters of 13, about 1.75% of the top's 14,835 cells in
+# the base revision of release 1.0
+set spare_clusters 20
+set spare_clock_port clk
 
 # Clock tree: estimates on M5, a BUFx12f root, buffers only so that every leaf keeps the clock's sense
 set clock_wire_layer M5
