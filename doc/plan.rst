@@ -632,8 +632,8 @@ Power
 -----
 
 Lanes carry their grid on M1 to M5 with supply pins on M5, and the exchange on
-M1 to M6 with pins on M6. The top adds straps on M6 and M7 and a mesh on M8 and
-M9, fed at flip-chip bumps on a 40 um pitch for each rail, aligned to the
+M1 to M6 with pins on M6. The top adds M5 straps in its own areas, 2.16 um
+apart, straps on M6 and M7 and a mesh on M8 and M9, fed at flip-chip bumps on a 40 um pitch for each rail, aligned to the
 north-west corner. The M9 straps of the two rails alternate every 10 um, so a
 VSS bump 20 um from a VDD bump would land on a VDD strap. The VSS bumps lie
 30 um east of the VDD bumps instead (VDD at x = 13.08 + 40k um, VSS at
@@ -655,6 +655,13 @@ strap pitch over them (2.16 um on the exchange's M6 pins, 4.32 um on the
 lanes' M5 pins). The top then draws a partition's current along its bars, as
 the partition's own grid spreads it, and not at the partition's center line.
 The whole bars keep the top's via arrays as wide as its straps.
+
+The top's M5 straps lay 4.32 um apart up to release 1.0. In release 1.1 the
+lane channel is 0.65 um narrower, and the clock buffers of the feedthrough's
+first stage sat 3 um of M1 and M2 rail from the nearest strap at the channel's
+north end. The base revision then dropped 2.59% on VSS, over the top's 2.5%.
+With the straps 2.16 um apart the same layout dropped 1.04% in a trial run of
+the sign-off's IR script.
 
 Spare cells
 -----------

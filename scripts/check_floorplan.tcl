@@ -431,6 +431,32 @@ if {$chained == $scan_flops} {
   fail "$chained of $scan_flops scan flops on chains, $spare_flops spare flops beside them"
 }
 
+# Spare clusters against the mix of the flow
+source $flow_dir/common/spares.tcl
+set expected [dict create tie_low $spare_tie_low tie_high $spare_tie_high]
+foreach {master name tie} $spare_cluster {
+  dict set expected $name $master
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> cluster name]} {
+    dict set clusters $cluster $name [[$inst getMaster] getName]
+  }
+}
+set wrong {}
+dict for {cluster cells} $clusters {
+  if {[lsort -stride 2 $cells] ne [lsort -stride 2 $expected]} {
+    lappend wrong spare_$cluster
+  }
+}
+if {[dict size $clusters] == 0} {
+  fail "no spare clusters"
+} elseif {[llength $wrong] > 0} {
+  fail "[llength $wrong] spare clusters differ from the mix, such as [lrange $wrong 0 2]"
+} else {
+  pass "[dict size $clusters] spare clusters, each of the [dict size $expected] cells of the mix"
+}
+
 # Scan enable through a buffer tree
 set enable_port [$block findBTerm scan_en]
 set enable_loads [expr {$enable_port eq "NULL" ? -1 : [llength [net_loads [$enable_port getNet]]]}]

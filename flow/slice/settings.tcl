@@ -70,8 +70,12 @@ set pin_groups {
 set macro_rules {}
 set utilization_limit 75
 
-# Power grid: straps on M6 and M7, mesh on M8 and M9 for power only
-set m5_strap_pitch 4.32
+# Power grid: straps on M6 and M7, mesh on M8 and M9 for power only. M5
+# straps in the top's own areas lie 2.16 um apart. At 4.32 um the clock
+# buffers of the feedthrough's first stage, in the narrower lane channel of
+# release 1.1, dropped 2.59% on VSS, 3 um of M1 and M2 rail from the nearest
+# strap; at 2.16 um the same layout dropped 1.04% in a trial.
+set m5_strap_pitch 2.16
 set m6_strap_pitch 8.64
 set m7_strap_pitch 10.8
 set m7_exchange_pitch 4.32
