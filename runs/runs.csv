@@ -24,3 +24,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 012,exchange,release sign-off PASS,bfa7f31,+72.3,0,+5.4,0,0,45.8,21040,012-release-1.0.rst
 012,slice,release sign-off PASS (base),bfa7f31,+26.1,0,+6.2,0,0,66.9,19520,012-release-1.0.rst
 012,slice,release sign-off PASS (reduced),bfa7f31,+34.5,0,+11.5,0,0,73.0,19987,012-release-1.0.rst
+013,lane,sign-off PASS (spare cells),86a8754,+94.3,0,+6.2,0,0,51.6,9100,013-spare-cells.rst
+013,exchange,sign-off PASS (spare cells),86a8754,+82.4,0,+5.6,0,0,45.5,18172,013-spare-cells.rst
+013,slice,sign-off PASS (base; spare cells),86a8754,+54.3,0,+8.4,0,0,67.6,16110,013-spare-cells.rst
+013,slice,sign-off PASS (reduced; spare cells),86a8754,+79.4,0,+8.1,0,0,73.5,14456,013-spare-cells.rst
