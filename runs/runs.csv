@@ -28,3 +28,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 013,exchange,sign-off PASS (spare cells),86a8754,+82.4,0,+5.6,0,0,45.5,18172,013-spare-cells.rst
 013,slice,sign-off PASS (base; spare cells),86a8754,+54.3,0,+8.4,0,0,67.6,16110,013-spare-cells.rst
 013,slice,sign-off PASS (reduced; spare cells),86a8754,+79.4,0,+8.1,0,0,73.5,14456,013-spare-cells.rst
+014,lane,release sign-off PASS,a85290b,+94.3,0,+6.2,0,0,51.6,9100,014-release-1.1.rst
+014,exchange,release sign-off PASS,a85290b,+82.4,0,+5.6,0,0,45.5,18172,014-release-1.1.rst
+014,slice,release sign-off PASS (base),a85290b,+54.3,0,+8.4,0,0,67.6,16110,014-release-1.1.rst
+014,slice,release sign-off PASS (reduced),a85290b,+79.4,0,+8.1,0,0,73.5,14456,014-release-1.1.rst
