@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/checks_tools.mk
 include checks.mk
+include eco.mk
 
 # Fields of a level's design description
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -134,10 +135,10 @@ signoff-current-$(1): gds-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# Every level rebuilt to GDS and signed off, then the project's checks on the
-# signed-off layouts and the hand-off. The partitions' sign-off runs beside the
-# slice's layouts, and the slice's two revisions beside each other; each step's
-# log is in build/logs.
+# Every level of release 1.1 rebuilt to GDS and signed off, the ECO of
+# release 1.2 made on it and signed off, then the project's checks on the
+# signed-off layouts and both releases' hand-off. Independent steps run side
+# by side; each step's log is in build/logs.
 SIGNOFF_LOGS := $(BUILD)/logs
 
 # $(call side_by_side,NAME COMMAND;NAME COMMAND;...): run commands at once, each into its log
@@ -163,12 +164,17 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/times.txt
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
 	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
-	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice')
-	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=7 signoff-run-slice' \
-	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=7 signoff-run-slice')
-	$(call side_by_side,'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
-	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
-	@for run in lane exchange slice-base slice-reduced; do \
+	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice && $(SIGNOFF_MAKE) eco-sources && $(SIGNOFF_MAKE) eco-lane')
+	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=5 signoff-run-slice' \
+	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=5 signoff-run-slice' \
+	  'signoff-lane-eco|$(SIGNOFF_MAKE) SIGNOFF_JOBS=4 signoff-run-lane-eco' \
+	  'eco-slices|$(SIGNOFF_MAKE) SLICE_REVISION=base eco-slice eco-slice-views && $(SIGNOFF_MAKE) SLICE_REVISION=reduced eco-slice eco-slice-views && $(SIGNOFF_MAKE) eco-layers')
+	$(call side_by_side,'signoff-slice-eco-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=6 signoff-run-slice-eco' \
+	  'signoff-slice-eco-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=6 signoff-run-slice-eco' \
+	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
+	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all' \
+	  'eco-flat-timing|$(SIGNOFF_MAKE) SLICE_REVISION=base check-flat-timing-eco && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-flat-timing-eco')
+	@for run in lane exchange slice-base slice-reduced lane-eco slice-eco-base slice-eco-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
 	    $(BUILD)/signoff/$$run/report.json $$run; \
 	done
@@ -182,17 +188,21 @@ handoff_files = $(call pnr_dir,$(1))/finish.gds $(call pnr_dir,$(1))/finish.v $(
 all:
 	$(MAKE) --no-print-directory SLICE_REVISION=base handoff handoff-reports
 	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff handoff-reports
+	$(MAKE) --no-print-directory SLICE_REVISION=base handoff-eco
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff-eco
 
 $(BUILD)/%/pnr/finish.v: $(BUILD)/%/pnr/finish.odb
 	@test -s $@
 
-# Libraries that each level's netlist links against, at SS
-handoff_libs = $(call flat_libs,SS) $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(HANDOFF)/$(block)_ss.lib))
+# Libraries that each level's netlist links against, at SS, from a hand-off folder
+handoff_libs = $(call flat_libs,SS) $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(2)/$(block)_ss.lib))
 
-# $(call handoff_sdc,LEVEL,SDC,NETLIST,SPEF): read constraints alone on a level's netlist and parasitics
-handoff_sdc = HANDOFF_SDC=$(2) HANDOFF_TOP=$(call level_top,$(1)) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+# $(call handoff_sdc,LEVEL,SDC,NETLIST,SPEF[,FOLDER]): read constraints alone on a level's netlist and parasitics
+handoff_sdc = HANDOFF_SDC=$(2) HANDOFF_TOP=$(call level_top,$(1)) HANDOFF_LIBS="$(call handoff_libs,$(1),$(or $(5),$(HANDOFF)))" \
   HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/handoff_sdc.tcl
-handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1).spef),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2).log)
+
+# $(call handoff_sdc_check,LEVEL,MODE[,FOLDER]): the check on a hand-off folder, by default the release 1.1 one
+handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(or $(3),$(HANDOFF))/$(1).$(2).sdc,$(or $(3),$(HANDOFF))/$(call level_top,$(1)).v,$(or $(3),$(HANDOFF))/$(1).spef,$(or $(3),$(HANDOFF))),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2)$(if $(3),_eco).log)
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
@@ -244,12 +254,17 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
-CI_STEPS := ci-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
+CI_STEPS := ci-function ci-eco-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
 ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
+
+# The ECO runs write folders of their own, so that they never empty a whole run's
+ci-eco-function: eco-sources
+	signoff run signoff/lane-eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/lane-eco
+	signoff run signoff/slice-eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/slice-eco-base
 
 ci-equiv-lane:
 	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }

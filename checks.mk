@@ -90,7 +90,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity|start
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -206,6 +206,7 @@ check-vt-bad:
 # Flat timing across the hierarchy, on the sign-off runs' final netlists and parasitics
 
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_DIR ?= $(CHECKS_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 flat_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -225,15 +226,15 @@ check-flat-timing:
 	  if [ ! -s $$netlist ]; then echo "timing: FAIL no routed netlist $$netlist, run the level's whole sign-off first"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "timing: FAIL flat timing could not run"; exit 1; fi
-	@mkdir -p $(CHECKS_DIR)/flat
+	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  echo "timing: $(mode) at $(corner)"; \
 	  status=0; $(call flat_timing,$(mode),$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.$(mode).sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner))) \
-	    > $(CHECKS_DIR)/flat/$(mode)_$(corner).log 2>&1 || status=$$?; \
-	  grep '^timing: ' $(CHECKS_DIR)/flat/$(mode)_$(corner).log || true; \
-	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS_DIR)/flat/$(mode)_$(corner).log | grep -q '^timing: PASS'; then failed=$$((failed + 1)); fi;)) \
-	if [ $$failed -ne 0 ]; then echo "timing: FAIL flat timing, $$failed of 4 sessions failed, logs in $(CHECKS_DIR)/flat"; exit 1; fi; \
+	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 || status=$$?; \
+	  grep '^timing: ' $(FLAT_DIR)/$(mode)_$(corner).log || true; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(FLAT_DIR)/$(mode)_$(corner).log | grep -q '^timing: PASS'; then failed=$$((failed + 1)); fi;)) \
+	if [ $$failed -ne 0 ]; then echo "timing: FAIL flat timing, $$failed of 4 sessions failed, logs in $(FLAT_DIR)"; exit 1; fi; \
 	echo "timing: PASS flat timing, setup and hold in both modes at SS and FF"
 
 # The check must fail on a pair of small blocks whose clock is far too fast

@@ -171,3 +171,60 @@ Second review
      - Testbench run ``reset_sweep``: APB and core resets in each cycle of a
        transfer; the core's tables are then the old or the new set, never a
        mix.
+
+Review of the ECO plan
+----------------------
+
+The plan of releases 1.1 (spare cells) and 1.2 (an a priori LLR of -16 read
+as -15, as a metal-only ECO) was read before its work started, and five
+faults were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A change made in place rebuilds release 1.1's database from the new
+       RTL, so the ECO has no true start.
+     - serious
+     - Release 1.1's RTL, bench and scripts stay as they are. The change is
+       a patch in ``eco/`` that make applies to a copy of the sources, and
+       the ECO script patches the rebuilt routed lane.
+     - ``make check-eco-start``: the rebuilt lane, exchange and top GDS of
+       the release 1.2 run equal release 1.1's hand-off checksums (runs
+       record "Release 1.2").
+   * - E2
+     - A change written at each use of an LLR gives three patch sites per
+       LLR, more gates than the lane's spares hold.
+     - serious
+     - The RTL reads the LLR once, ahead of every register that holds it
+       (specification, A priori LLR of -16), so the ECO patches exactly
+       there: four spare cells per LLR.
+     - Sign-off of the ECO lane: ``equiv`` against the resynthesised
+       patched RTL and ``rtl`` pass, register by register.
+   * - E3
+     - A thirteenth bench run breaks sign-off's bench rules.
+     - minor
+     - The bench keeps its twelve runs, and an existing feedback run takes a
+       burst of -16 LLRs.
+     - The ECO lane's ``[[fault]]`` with the change taken out fails the
+       bench.
+   * - E4
+     - A release with a pending item contradicts the release bars.
+     - serious
+     - A target missed after three attempts stays pending, and the README
+       then says that the release is not signed off.
+     - The README's statement matches the verdicts of the release 1.2 run.
+   * - E5
+     - The kit has no 2:1 mux cell, so a spare mix that names one can't be
+       placed.
+     - minor
+     - The mix names only kit cells, and a mux takes an AO21, a NAND and an
+       inverter (specification, Spare cells).
+     - ``make floorplan-check-LEVEL`` counts each cluster's cells against the
+       mix of the flow.

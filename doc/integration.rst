@@ -43,6 +43,20 @@ Release 1.1 keeps release 1.0's outline and every pin of the slice in both
 revisions. Its lanes are 0.648 um wider and its exchange 0.54 um taller, so
 the channels between the lane columns are 9.9 um.
 
+Release 1.2 reads an a priori LLR of -16 as -15 (interface, Decoder a priori
+input). The change is a metal ECO of the lane in its spare cells, on release
+1.1's layout, and both revisions take the same patched lane. It changes the
+masks V1, M2, V2, M3, V3, M4, V4 and M5 of the lane (``make eco-layers``,
+runs record "Release 1.2"). Every cell, every base layer up to M1, the
+exchange and the top's own layout are release 1.1's, as are every pin, the
+outline and the clock tree.
+
+``make`` builds release 1.1's hand-off in ``build/handoff/`` and release
+1.2's in ``build/handoff-1.2/``, each with a folder for each revision. Release
+1.2's folder holds the same files, with the patched lane's views, the slice's
+GDS merged with the patched lane, and the slice's timing views and
+constraints written with the patched lane's views.
+
 Hand-off views
 --------------
 

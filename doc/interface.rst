@@ -236,6 +236,11 @@ carries ``dec_apr_sof`` and the frame number on ``dec_apr_frame``. The slice
 holds up to two a priori frames. ``dec_apr_ready`` is high while a frame is
 being received or a de-interleaver half is free.
 
+An a priori LLR may take any 5-bit value. From release 1.2 the slice reads a
+value of -16 as -15, in the metrics and in the extrinsic LLRs alike, so the
+LLRs of both directions lie in -15 to 15 as used. Releases 1.0 and 1.1 use a
+-16 as it is.
+
 A beat without ``dec_apr_sof`` that does not belong to a frame is accepted,
 discarded and counted in ``SOF_ERRORS``, and so is a start of frame inside a
 frame, whose beat is taken as an ordinary beat. A frame whose number does not

@@ -129,7 +129,9 @@ dimension lie at ``16 * A`` with amplitude ``A`` in {-7, -5, -3, -1, 1, 3, 5,
 
 An LLR is a 5-bit two's complement number, positive when the bit is more
 likely 0. Extrinsic LLRs are limited to -15 to 15. A priori LLRs from the
-decoder may take any 5-bit value, -16 included.
+decoder may take any 5-bit value, -16 included. Up to release 1.1 the lane
+uses a -16 as it is. From release 1.2 it reads it as -15, so that the LLRs in
+both directions use the symmetric range -15 to 15 (see A priori LLR of -16).
 
 A group is the three LLRs of one sample, 15 bits: ``b0`` in bits 4:0, ``b1`` in
 bits 9:5 and ``b2`` in bits 14:10. Within a lane, sample ``j`` (0 to 3) takes
@@ -784,6 +786,55 @@ taken off its tie net and joined to the fix's net, each output drives a net
 of the fix, and unused spares stay tied. The base layers, every placement and
 the clock tree stay as they are, which sign-off's frozen check proves against
 the release's routed layout.
+
+A priori LLR of -16
+-------------------
+
+From release 1.2 every use of an a priori LLR in the lane reads a value of
+-16 as -15: the a priori term of each point's metric and the subtraction in
+each extrinsic LLR. Only bit 0 of a -16 changes (``10000`` becomes
+``10001``). First-pass beats still use zero a priori LLRs. The reference
+model reads a -16 in the same way.
+
+The change is made once for each LLR, in ``dmp_demap_engine`` between the
+stage-4 register ``apriori_word`` and the feedback mux, so every later
+register (``apriori_edge5`` to ``apriori_edge8`` and the registered label
+sums) holds the LLR as read. That path ends in the label sums of stage 5 and
+has most of a cycle free.
+
+It is made as a metal-only ECO on release 1.1. Release 1.1's RTL, bench and
+scripts stay as they are, so make rebuilds release 1.1's layouts, and the
+change is the patch ``eco/apriori_minus16.patch`` to the RTL, the model and
+the bench, which make applies to a copy of the sources. The script
+``eco/lane.tcl`` then patches the rebuilt routed lane. Each of the twelve
+LLRs of a lane takes four spare cells of one cluster, nearest pairs of LLR
+and cluster first. The flops give their bits inverted (QN), so the new
+inverted bit 0 is ``qn0 & (qn4 | ~(qn3 & qn2 & qn1))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``nand2_0``
+     - ``qn3``, ``qn2``
+     - ``~(qn3 & qn2)``
+   * - ``inv_0``
+     - the NAND's output
+     - ``qn3 & qn2``
+   * - ``nand2_1``
+     - the inverter's output, ``qn1``
+     - ``~(qn3 & qn2 & qn1)``
+   * - ``oa21``
+     - ``qn4`` and the NAND's output (OR), ``qn0`` (AND)
+     - the new inverted bit 0, which drives every logic load of bit 0
+
+The scan chain keeps the flop's own output. Only the touched nets are routed
+again, from the same placement, so the base layers, the clock tree and every
+pin stay as they were. Both revisions of the slice take the same patched
+lane, and the top's layout is release 1.1's, timed again through the patched
+lane's views.
 
 Reduced revision
 ----------------
