@@ -25,6 +25,19 @@ lane,setup_slack_ns,0.094265
 lane,synth_cells,7857
 lane,timed_endpoints,8428
 lane,wire_length_um,47740.4
+lane-eco,bench_samples_per_cycle,2
+lane-eco,cell_area_um2,1482.51
+lane-eco,core_area_um2,4270.42
+lane-eco,die_area_um2,4493.91
+lane-eco,excepted_endpoints,0
+lane-eco,exceptions,2
+lane-eco,hold_slack_ns,0.006226
+lane-eco,period_ns,0.941
+lane-eco,power_mw,20.3859
+lane-eco,setup_slack_ns,0.094768
+lane-eco,synth_cells,7886
+lane-eco,timed_endpoints,8428
+lane-eco,wire_length_um,50051.6
 slice-base,bench_samples_per_cycle,2
 slice-base,cell_area_um2,1934.98
 slice-base,core_area_um2,49174.4
@@ -39,6 +52,34 @@ slice-base,setup_slack_ns,0.054313
 slice-base,synth_cells,3946
 slice-base,timed_endpoints,10634
 slice-base,wire_length_um,413444
+slice-eco-base,bench_samples_per_cycle,2
+slice-eco-base,cell_area_um2,1934.98
+slice-eco-base,core_area_um2,49174.4
+slice-eco-base,die_area_um2,50207.5
+slice-eco-base,excepted_endpoints,704
+slice-eco-base,exceptions,8
+slice-eco-base,hold_slack_ns,0.008353
+slice-eco-base,max_delays_ns,4.941
+slice-eco-base,period_ns,0.941
+slice-eco-base,power_mw,202.967
+slice-eco-base,setup_slack_ns,0.054688
+slice-eco-base,synth_cells,3946
+slice-eco-base,timed_endpoints,10634
+slice-eco-base,wire_length_um,413444
+slice-eco-reduced,bench_samples_per_cycle,2
+slice-eco-reduced,cell_area_um2,1903.77
+slice-eco-reduced,core_area_um2,45142.3
+slice-eco-reduced,die_area_um2,46148.6
+slice-eco-reduced,excepted_endpoints,704
+slice-eco-reduced,exceptions,8
+slice-eco-reduced,hold_slack_ns,0.008069
+slice-eco-reduced,max_delays_ns,4.941
+slice-eco-reduced,period_ns,0.941
+slice-eco-reduced,power_mw,202.82
+slice-eco-reduced,setup_slack_ns,0.07937
+slice-eco-reduced,synth_cells,3946
+slice-eco-reduced,timed_endpoints,10634
+slice-eco-reduced,wire_length_um,403934
 slice-reduced,bench_samples_per_cycle,2
 slice-reduced,cell_area_um2,1903.77
 slice-reduced,core_area_um2,45142.3
