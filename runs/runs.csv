@@ -32,3 +32,10 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 014,exchange,release sign-off PASS,a85290b,+82.4,0,+5.6,0,0,45.5,18172,014-release-1.1.rst
 014,slice,release sign-off PASS (base),a85290b,+54.3,0,+8.4,0,0,67.6,16110,014-release-1.1.rst
 014,slice,release sign-off PASS (reduced),a85290b,+79.4,0,+8.1,0,0,73.5,14456,014-release-1.1.rst
+016,lane,release sign-off PASS (1.1),40ab731,+94.3,0,+6.2,0,0,51.6,9100,016-release-1.2.rst
+016,exchange,release sign-off PASS (1.1),40ab731,+82.4,0,+5.6,0,0,45.5,18172,016-release-1.2.rst
+016,slice,release sign-off PASS (1.1 base),40ab731,+54.3,0,+8.4,0,0,67.6,16110,016-release-1.2.rst
+016,slice,release sign-off PASS (1.1 reduced),40ab731,+79.4,0,+8.1,0,0,73.5,14456,016-release-1.2.rst
+016,lane,release sign-off PASS (ECO),40ab731,+94.8,0,+6.2,0,0,51.6,9100,016-release-1.2.rst
+016,slice,release sign-off PASS (ECO base),40ab731,+54.7,0,+8.4,0,0,67.6,16110,016-release-1.2.rst
+016,slice,release sign-off PASS (ECO reduced),40ab731,+79.4,0,+8.1,0,0,73.5,14456,016-release-1.2.rst
