@@ -14,7 +14,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 level_lefs = $(KIT_LEFS) $(if $(filter lane,$(1)),$(KIT_LEF)/fakeram7_256x32.lef) \
   $(if $(filter exchange,$(1)),$(KIT_LEF)/fakeregfile_128x64.lef) \
-  $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block).lef))
+  $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block).lef))
 
 # The slice is built in a folder for each revision, from the one netlist
 pnr_dir = $(BUILD)/$(1)$(if $(filter slice,$(1)),-$(SLICE_REVISION))/pnr
@@ -29,16 +29,16 @@ PNR_PREVIOUS_finish := eco
 
 # The tree builder's own bound on skew, in ps; the flow passes it on as given
 PNR_TREE_OPTIONS := -max_skew 20
-abstract_files = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block).lef $(foreach corner,ss tt ff,$(BUILD)/$(block)/pnr/abstract/$(block)_$(corner).lib))
+abstract_files = $(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block).lef $(foreach corner,ss tt ff,$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block)_$(corner).lib))
 
 # Environment of a stage run
-pnr_env = PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$(1)) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
+pnr_env = PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$(1)) PNR_BLOCK_BUILD=$(BLOCK_BUILD) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
   PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS) PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
 
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
 $(call pnr_dir,$(1))/$(2).sha: FORCE $(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS)))
-	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/pins/*.txt) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
+	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/pins/*.txt) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN) period $$(CORE_PERIOD_PS)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
 
 $(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).sha
 	@echo "pnr: $(1) $(2)"
@@ -86,7 +86,7 @@ GDS_TOOL ?= klayout
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 KIT_LAYER_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 level_top = $(if $(filter slice,$(1)),dmp_slice,dmp_$(1))
-level_gds = $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/finish.gds)) $(KIT_GDS)
+level_gds = $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/finish.gds)) $(KIT_GDS)
 
 # Layout picture, floorplan check and GDS of a finished level. The slice is
 # drawn wider, since its own cells vanish at 1200 pixels across 330 um, and

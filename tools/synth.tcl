@@ -25,7 +25,7 @@ switch $level {
   exchange { read_liberty $lib_dir/fakeregfile_128x64.lib }
   slice {
     foreach {block module} {lane dmp_lane exchange dmp_exchange} {
-      set view build/$block/pnr/abstract/${block}_ss.lib
+      set view $::env(BLOCK_BUILD)/$block/pnr/abstract/${block}_ss.lib
       if {[file exists $view]} {
         puts "synthesis: $module timed by $view"
         read_liberty $view
