@@ -11,11 +11,20 @@ LEVELS := lane exchange slice
 BLOCKS := lane exchange
 SLICE_REVISION ?= base
 
+# Core period of the grade that the layouts are built and timed at, in ps:
+# 941 for the 1.0625 GHz grade, 833 for the 1.2 GHz grade. The constraints
+# read it from the environment.
+CORE_PERIOD_PS ?= 941
+export CORE_PERIOD_PS
+
+# Build folder of the partitions whose views the top reads, by default this one
+BLOCK_BUILD ?= $(BUILD)
+export BLOCK_BUILD
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/checks_tools.mk
 include checks.mk
-include eco.mk
 
 # Fields of a level's design description
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -39,11 +48,11 @@ help:
 # Timing views of the hardened blocks, which the top's synthesis reads. They
 # are built first, so that the top's netlist never depends on the order in
 # which levels were built.
-block_views = $(foreach block,$(BLOCKS),$(BUILD)/$(block)/pnr/abstract/$(block)_ss.lib)
+block_views = $(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block)_ss.lib)
 
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE $(if $(filter slice,$(1)),$(block_views))
-	$$(call stamp,$$@,tools/synth.tcl designs/$(1).json $$(wildcard constraints/*.sdc) $$(call rtl_files,$(1)) $(if $(filter slice,$(1)),$$(block_views)),$$(SYNTH_RUN))
+	$$(call stamp,$$@,tools/synth.tcl designs/$(1).json $$(wildcard constraints/*.sdc) $$(call rtl_files,$(1)) $(if $(filter slice,$(1)),$$(block_views)),$$(SYNTH_RUN) period $$(CORE_PERIOD_PS))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"
@@ -63,10 +72,10 @@ EQ_NETLIST ?=
 equiv-%: synth-%
 	$(EQUIV_RUN) $* $(or $(EQ_NETLIST),$(BUILD)/$*/synth/synth.v) $(BUILD)/$*/synth/stages $(BUILD)/$*/equiv $(call rtl_files,$*)
 
-# Simulation of the slice's bench, one run for each plusargs entry
-SIM_DIR := $(BUILD)/sim
+# Simulation of the slice's bench at the grade's period, one run for each plusargs entry
+SIM_DIR := $(BUILD)/sim/$(CORE_PERIOD_PS)
 SIM_FILES = $(call rtl_files,slice) $(wildcard tb/macros/*.sv) $(call bench_field,files)
-SIM_PERIOD_NS := 0.941
+SIM_PERIOD_NS := $(shell $(PYTHON) -c 'print($(CORE_PERIOD_PS) / 1000)')
 
 # The kit models its clock gate in the RVT flavour only, so a run-time copy
 # renames it to the LVT cell that the RTL places
@@ -107,7 +116,7 @@ early-%: synth-%
 	signoff run signoff/$*.toml --early $(call early_input,$*)
 
 validate:
-	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS))); do signoff validate $$config; done
+	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS)) $(addsuffix .toml,$(GRADE_1200_CONFIGS))); do signoff validate $$config; done
 
 # Sign-off runs. A release run applies the release bars (make signoff RELEASE=1).
 RELEASE ?=
@@ -135,10 +144,9 @@ signoff-current-$(1): gds-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# Every level of release 1.1 rebuilt to GDS and signed off, the ECO of
-# release 1.2 made on it and signed off, then the project's checks on the
-# signed-off layouts and both releases' hand-off. Independent steps run side
-# by side; each step's log is in build/logs.
+# Every level rebuilt to GDS and signed off, then the project's checks on the
+# signed-off layouts and the hand-off. Independent steps run side by side;
+# each step's log is in build/logs.
 SIGNOFF_LOGS := $(BUILD)/logs
 
 # $(call side_by_side,NAME COMMAND;NAME COMMAND;...): run commands at once, each into its log
@@ -164,17 +172,12 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/times.txt
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
 	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
-	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice && $(SIGNOFF_MAKE) eco-sources && $(SIGNOFF_MAKE) eco-lane')
+	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice')
 	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=5 signoff-run-slice' \
 	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=5 signoff-run-slice' \
-	  'signoff-lane-eco|$(SIGNOFF_MAKE) SIGNOFF_JOBS=4 signoff-run-lane-eco' \
-	  'eco-slices|$(SIGNOFF_MAKE) SLICE_REVISION=base eco-slice eco-slice-views && $(SIGNOFF_MAKE) SLICE_REVISION=reduced eco-slice eco-slice-views && $(SIGNOFF_MAKE) eco-layers')
-	$(call side_by_side,'signoff-slice-eco-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=6 signoff-run-slice-eco' \
-	  'signoff-slice-eco-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=6 signoff-run-slice-eco' \
 	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
-	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all' \
-	  'eco-flat-timing|$(SIGNOFF_MAKE) SLICE_REVISION=base check-flat-timing-eco && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-flat-timing-eco')
-	@for run in lane exchange slice-base slice-reduced lane-eco slice-eco-base slice-eco-reduced; do \
+	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
+	@for run in lane exchange slice-base slice-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
 	    $(BUILD)/signoff/$$run/report.json $$run; \
 	done
@@ -188,8 +191,6 @@ handoff_files = $(call pnr_dir,$(1))/finish.gds $(call pnr_dir,$(1))/finish.v $(
 all:
 	$(MAKE) --no-print-directory SLICE_REVISION=base handoff handoff-reports
 	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff handoff-reports
-	$(MAKE) --no-print-directory SLICE_REVISION=base handoff-eco
-	$(MAKE) --no-print-directory SLICE_REVISION=reduced handoff-eco
 
 $(BUILD)/%/pnr/finish.v: $(BUILD)/%/pnr/finish.odb
 	@test -s $@
@@ -201,8 +202,8 @@ handoff_libs = $(call flat_libs,SS) $(if $(filter slice,$(1)),$(foreach block,$(
 handoff_sdc = HANDOFF_SDC=$(2) HANDOFF_TOP=$(call level_top,$(1)) HANDOFF_LIBS="$(call handoff_libs,$(1),$(or $(5),$(HANDOFF)))" \
   HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/handoff_sdc.tcl
 
-# $(call handoff_sdc_check,LEVEL,MODE[,FOLDER]): the check on a hand-off folder, by default the release 1.1 one
-handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(or $(3),$(HANDOFF))/$(1).$(2).sdc,$(or $(3),$(HANDOFF))/$(call level_top,$(1)).v,$(or $(3),$(HANDOFF))/$(1).spef,$(or $(3),$(HANDOFF))),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2)$(if $(3),_eco).log)
+# $(call handoff_sdc_check,LEVEL,MODE): the check on the hand-off folder
+handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1).spef,$(HANDOFF)),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2).log)
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
@@ -254,17 +255,20 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
-CI_STEPS := ci-function ci-eco-function place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
+CI_STEPS := ci-function ci-grade-1200 place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
 ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
 
-# The ECO runs write folders of their own, so that they never empty a whole run's
-ci-eco-function: eco-sources
-	signoff run signoff/lane-eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/lane-eco
-	signoff run signoff/slice-eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/slice-eco-base
+# The 1.2 GHz grade's configurations write folders of their own, so that they
+# never empty a whole run's
+GRADE_1200_CONFIGS := lane-1200 exchange-1200 slice-1200
+
+ci-grade-1200:
+	$(foreach config,$(GRADE_1200_CONFIGS),signoff run signoff/$(config).toml --only lock,design,bench --out $(BUILD)/signoff-ci/$(config)
+	)
 
 ci-equiv-lane:
 	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }
@@ -288,4 +292,4 @@ clean:
 
 FORCE:
 
-.PHONY: all doc-pictures handoff handoff-reports check-handoff-sdc-bad help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-equiv-lane clean FORCE
+.PHONY: all doc-pictures handoff handoff-reports check-handoff-sdc-bad help signoff-lane signoff-exchange signoff-slice synth $(addprefix synth-,$(LEVELS)) sim early validate signoff ci ci-function ci-grade-1200 ci-equiv-lane clean FORCE

@@ -39,6 +39,8 @@ module dmp_demap_engine
   localparam logic signed [SUM_WIDTH-1:0] METRIC_MIN = SUM_WIDTH'(-(2 ** (METRIC_WIDTH - 1)));
   localparam logic signed [DIFFERENCE_WIDTH-1:0] LLR_MAX = DIFFERENCE_WIDTH'(LLR_LIMIT);
   localparam logic signed [DIFFERENCE_WIDTH-1:0] LLR_MIN = DIFFERENCE_WIDTH'(-LLR_LIMIT);
+  localparam logic [LLR_WIDTH-1:0] LLR_MINUS16 = LLR_WIDTH'(-16);
+  localparam logic [LLR_WIDTH-1:0] LLR_MINUS15 = LLR_WIDTH'(-15);
 
   logic signed [15:0]             product;
   logic signed [SAMPLE_WIDTH-1:0] scaled;
@@ -50,6 +52,7 @@ module dmp_demap_engine
   logic [7:0]                     upper5;
   logic [7:0]                     upper7;
   logic signed [SUM_WIDTH-1:0]    multiple [AMPLITUDES];
+  logic [GROUP_WIDTH-1:0]         apriori_read;
   logic [GROUP_WIDTH-1:0]         apriori_used;
   logic signed [METRIC_WIDTH-1:0] metric [POINTS];
   logic [GROUP_WIDTH-1:0]         apriori_edge5;
@@ -85,8 +88,15 @@ module dmp_demap_engine
   assign multiple[2] = SUM_WIDTH'($signed({scaled_edge5[7], upper5, scaled_edge5[1:0]}));
   assign multiple[3] = SUM_WIDTH'($signed({scaled_edge5[7], upper7, upper3[0], scaled_edge5[0]}));
 
+  // Read an a priori LLR of -16 as -15, once for every use below
+  for (genvar k = 0; k < 3; k++) begin : g_apriori_read
+    assign apriori_read[LLR_WIDTH*k +: LLR_WIDTH] = apriori[LLR_WIDTH*k +: LLR_WIDTH] == LLR_MINUS16
+                                                  ? LLR_MINUS15
+                                                  : apriori[LLR_WIDTH*k +: LLR_WIDTH];
+  end
+
   // Zero the a priori LLRs of a first pass
-  assign apriori_used = feedback ? apriori : '0;
+  assign apriori_used = feedback ? apriori_read : '0;
 
   // Delay the a priori LLRs to the extrinsic stage
   always_ff @(posedge stage_clk[5]) begin

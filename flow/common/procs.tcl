@@ -20,6 +20,9 @@ proc previous_stage {stage} {
 # Path of a hardened partition's abstract view: lef, ss or ff
 proc block_view {block view} {
   set dir [file normalize $::out_dir/../../$block/pnr/abstract]
+  if {[info exists ::env(PNR_BLOCK_BUILD)]} {
+    set dir [file normalize $::env(PNR_BLOCK_BUILD)/$block/pnr/abstract]
+  }
   if {$block eq $::level} {
     set dir $::out_dir/abstract
   }
