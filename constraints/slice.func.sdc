@@ -2,8 +2,9 @@
 
 set constraints [file dirname [info script]]
 
-# Clocks
-set core_period 941
+# Clocks, the core's of the grade
+source $constraints/grade.sdc
+set core_period $grade_period
 set apb_period 10000
 source $constraints/core_clock.sdc
 source $constraints/apb_clock.sdc
@@ -20,23 +21,23 @@ set apb [at_mean_arrival pclk]
 
 # Equalizer
 set equalizer_in [get_ports {eq_valid eq_sof eq_data[*]}]
-set_input_delay {*}$core -max 425 $equalizer_in
+set_input_delay {*}$core -max [period_share 45.2 $core_period] $equalizer_in
 set_input_delay {*}$core -min 0 $equalizer_in
-set_output_delay {*}$core -max 425 [get_ports eq_ready]
+set_output_delay {*}$core -max [period_share 45.2 $core_period] [get_ports eq_ready]
 set_output_delay {*}$core -min 0 [get_ports eq_ready]
 
 # Decoder
 set decoder_in [get_ports {dec_ext_ready dec_apr_valid dec_apr_sof dec_apr_frame[*] dec_apr_data[*]}]
 set decoder_out [get_ports {dec_ext_valid dec_ext_sof dec_ext_pass dec_ext_frame[*] dec_ext_data[*] dec_apr_ready}]
-set_input_delay {*}$core -max 375 $decoder_in
+set_input_delay {*}$core -max [period_share 39.9 $core_period] $decoder_in
 set_input_delay {*}$core -min 0 $decoder_in
-set_output_delay {*}$core -max 375 $decoder_out
+set_output_delay {*}$core -max [period_share 39.9 $core_period] $decoder_out
 set_output_delay {*}$core -min 0 $decoder_out
 
 # Feedthrough
-set_input_delay {*}$core -max 470 [get_ports {ft_in[*]}]
+set_input_delay {*}$core -max [period_share 50.0 $core_period] [get_ports {ft_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {ft_in[*]}]
-set_output_delay {*}$core -max 470 [get_ports {ft_out[*]}]
+set_output_delay {*}$core -max [period_share 50.0 $core_period] [get_ports {ft_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {ft_out[*]}]
 
 # APB, with presetn synchronous to pclk as APB defines it
@@ -51,15 +52,16 @@ set_output_delay {*}$apb -min 0 $apb_out
 # shifts on pclk.
 set scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[24]}]]
 set scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[24]}]]
-set_input_delay {*}$core -max 470 $scan_in
+set_input_delay {*}$core -max [period_share 50.0 $core_period] $scan_in
 set_input_delay {*}$core -min 0 $scan_in
-set_output_delay {*}$core -max 470 $scan_out
+set_output_delay {*}$core -max [period_share 50.0 $core_period] $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[24]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[24]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[24]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[24]}]
 
-set crossing_bound 941
-set reset_bound 941
+# One core period bounds the crossings and the core reset
+set crossing_bound $core_period
+set reset_bound $core_period
 source $constraints/crossings.sdc

@@ -3,6 +3,7 @@
 set constraints [file dirname [info script]]
 
 # Clocks
+source $constraints/grade.sdc
 set core_period 10000
 set apb_period 10000
 source $constraints/core_clock.sdc
@@ -35,7 +36,8 @@ set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# The core reset takes the shift budget as its bound
-set crossing_bound 941
+# The crossings keep the grade's core period as their bound, and the core
+# reset takes the shift budget
+set crossing_bound $grade_period
 set reset_bound 4000
 source $constraints/crossings.sdc

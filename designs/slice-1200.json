@@ -1,0 +1,99 @@
+{
+  "top": "dmp_slice",
+  "files": [
+    "rtl/dmp_pkg.sv",
+    "rtl/dmp_apb_regs.sv",
+    "rtl/dmp_sync.sv",
+    "rtl/dmp_cfg_cdc.sv",
+    "rtl/dmp_bank.sv",
+    "rtl/dmp_deinterleave.sv",
+    "rtl/dmp_interleave.sv",
+    "rtl/dmp_clock_gate.sv",
+    "rtl/dmp_out_buffer.sv",
+    "rtl/dmp_exchange.sv",
+    "rtl/dmp_demap_engine.sv",
+    "rtl/dmp_sample_store.sv",
+    "rtl/dmp_lane.sv",
+    "rtl/dmp_reset_sync.sv",
+    "rtl/dmp_delay_line.sv",
+    "rtl/dmp_sequencer.sv",
+    "rtl/dmp_status_cdc.sv",
+    "rtl/dmp_status_counters.sv",
+    "rtl/dmp_tables.sv",
+    "rtl/dmp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dmp_slice_tb",
+    "files": [
+      "model/dmp_model.sv",
+      "tb/dmp_slice_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=reset_sweep +seed=5",
+      "+test=prior_change +seed=6",
+      "+test=eq_errors +seed=7",
+      "+test=apr_errors +seed=8",
+      "+test=registers +seed=9",
+      "+test=coupled +seed=10",
+      "+test=counters +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dmp_model.sv",
+  "macros": [
+    "dmp_lane",
+    "dmp_exchange",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/settings.tcl",
+    "sdc": [
+      "constraints/slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
+}
