@@ -48,6 +48,13 @@ name = ["presetn"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 
+# The pclk chain's scan ports take the APB budget
+[[timing.port]]
+name = ["scan_in[24]", "scan_out[24]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Scan ports in mission mode, where only the last flop of each chain reaches
 # its output, at half the core period
 [[timing.port]]
