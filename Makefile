@@ -239,6 +239,43 @@ handoff-reports: $(addprefix signoff-current-,$(LEVELS))
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports, $$(find $(HANDOFF) -type f | wc -l) files listed in SHA256SUMS"
 
+# Worst setup path of each class at a level's stage (CLASS_STAGE)
+CLASS_STAGE ?= place
+
+define class_rules
+classes-$(1): $(call pnr_dir,$(1))/$$(CLASS_STAGE).odb
+	$(call pnr_env,$(1)) PNR_CLASS_STAGE=$$(CLASS_STAGE) $$(PNR_STAGE_RUN) flow/common/path_classes.tcl 2>&1 \
+	  | tee $(call pnr_dir,$(1))/logs/classes_$$(CLASS_STAGE).log | grep 'classes:'
+	@test -s $(call pnr_dir,$(1))/reports/path_classes_$$(CLASS_STAGE).txt
+
+.PHONY: classes-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call class_rules,$(level))))
+
+# The 1.2 GHz grade's starting point: every level placed at 833 ps in a
+# folder of its own, the slice on the main line's routed partitions, with the
+# worst path of each class, and flat timing of the main line at 833 ps
+GRADE_1200_BUILD := $(BUILD)/grade-1200
+GRADE_1200_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_1200_BUILD) BLOCK_BUILD=$(BUILD) CORE_PERIOD_PS=833
+
+grade-1200-place: abstract-lane abstract-exchange
+	$(GRADE_1200_MAKE) classes-lane classes-exchange
+	$(GRADE_1200_MAKE) SLICE_REVISION=base classes-slice
+	$(GRADE_1200_MAKE) SLICE_REVISION=reduced classes-slice
+
+grade-1200-flat-timing:
+	$(MAKE) --no-print-directory SLICE_REVISION=base CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_base check-flat-timing
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_reduced check-flat-timing
+
+# Early sign-off of the grade's configurations on those placements
+grade-1200-early:
+	signoff run signoff/lane-1200.toml --early $(GRADE_1200_BUILD)/lane/pnr/place.def --out $(BUILD)/signoff-early/lane-1200
+	signoff run signoff/exchange-1200.toml --early $(GRADE_1200_BUILD)/exchange/pnr/place.def --out $(BUILD)/signoff-early/exchange-1200
+	signoff run signoff/slice-1200.toml -D revision=base --early $(GRADE_1200_BUILD)/slice-base/pnr/place.def --out $(BUILD)/signoff-early/slice-1200-base
+	signoff run signoff/slice-1200.toml -D revision=reduced --early $(GRADE_1200_BUILD)/slice-reduced/pnr/place.def --out $(BUILD)/signoff-early/slice-1200-reduced
+
+.PHONY: grade-1200-place grade-1200-early grade-1200-flat-timing
+
 # Pictures in the documents: the partitions at 900 pixels across, and the
 # slice's small pictures of both revisions
 DOC_PICTURE_WIDTH := 900
