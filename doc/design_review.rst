@@ -177,7 +177,9 @@ Review of the ECO plan
 
 The plan of releases 1.1 (spare cells) and 1.2 (an a priori LLR of -16 read
 as -15, as a metal-only ECO) was read before its work started, and five
-faults were fixed in the plan.
+faults were fixed in the plan. The ECO's own covers (E1 to E3) run from
+release 1.2's commit, 40ab731. From release 2.0 the change is ordinary RTL,
+and the lane's ``[[fault]]`` that takes it out fails the bench.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,70 @@ faults were fixed in the plan.
        inverter (specification, Spare cells).
      - ``make floorplan-check-LEVEL`` counts each cluster's cells against the
        mix of the flow.
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for a 1.2 GHz grade, one layout per level closed at 833 ps and
+signed off at both grades on the same files, was read before its work
+started, and five faults were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The starting point counted the lane, the exchange and the feedthrough
+       only. The slice's worst path, ``scan_in[2]`` into lane XI in ``func``
+       under a fixed 470 ps, ends at -53.3 ps at 833 ps, the flat worst path
+       between -7 and -61 ps, and one-period crossing and reset bounds lose
+       the whole 108 ps.
+     - serious
+     - The starting point names every class, and the ``func`` scan budgets
+       are half a period at the top and their share in the partitions
+       (specification, Port budgets).
+     - Runs record "Placement at 833 ps": the worst path of each class at
+       each level placed at 833 ps, and flat timing of the main line's
+       slice at 941 and at 833 ps.
+   * - G2
+     - The exchange's ``core_rst`` to ``dec_ext_frame[2]`` path, one SLVT
+       gate between budgets of 300 and 425 ps, ends at -25.6 ps at 833 ps,
+       and no Vt swap is left.
+     - serious
+     - Every partition port that faces the top or the other partition takes
+       its share of the top-level path, so the window follows the period
+       (162.6 ps at 833 ps).
+     - Timing of ``exchange-1200`` and flat timing of ``slice-1200`` in both
+       revisions. Until the grade's closure, the record's port-to-port class
+       at the exchange placed at 833 ps.
+   * - G3
+     - The bench held ``rst_n`` for 54.5 core cycles (45.4 ns at 833 ps,
+       under the 50 ns minimum), and its reset sweep waited a negative
+       delay at 833 ps.
+     - serious
+     - Each reset is held for the specification's minimum at the period that
+       the bench runs, the longer of 54 ``clk`` and 5 ``pclk`` cycles, and a
+       negative rest stops the run with BENCH FAIL.
+     - Bench runs ``core_reset``, ``apb_reset`` and ``reset_sweep`` at 833 ps
+       in the simulator and in the bench check of ``lane-1200`` and
+       ``slice-1200``, each printing a core reset of at least 50 ns.
+   * - G4
+     - The grade's limits kept 4 and 6 mW a macro, the figures at 1.0625
+       GHz, so the top's IR drop reads about 0.1% low.
+     - minor
+     - The grade's locked limits scale the macro power by 941/833 (4.52 and
+       6.78 mW).
+     - The ``ir`` check of the 1200 configurations, which runs in the
+       grade's closure.
+   * - G5
+     - Release 1.2's commit has no 1200 limits and an older bench, so it
+       fails ``lock`` beside the newer lock.
+     - minor
+     - A release is rebuilt and signed off from its own commit with the
+       limits that it carries.
+     - The README's release table names each release's commit.

@@ -44,18 +44,12 @@ revisions. Its lanes are 0.648 um wider and its exchange 0.54 um taller, so
 the channels between the lane columns are 9.9 um.
 
 Release 1.2 reads an a priori LLR of -16 as -15 (interface, Decoder a priori
-input). The change is a metal ECO of the lane in its spare cells, on release
-1.1's layout, and both revisions take the same patched lane. It changes the
-masks V1, M2, V2, M3, V3, M4, V4 and M5 of the lane (``make eco-layers``,
-runs record "Release 1.2"). Every cell, every base layer up to M1, the
-exchange and the top's own layout are release 1.1's, as are every pin, the
-outline and the clock tree.
-
-``make`` builds release 1.1's hand-off in ``build/handoff/`` and release
-1.2's in ``build/handoff-1.2/``, each with a folder for each revision. Release
-1.2's folder holds the same files, with the patched lane's views, the slice's
-GDS merged with the patched lane, and the slice's timing views and
-constraints written with the patched lane's views.
+input), made as a metal ECO of release 1.1's lane. The main line carries the
+change in its RTL and lays the lane out with it. Its outline, pins and spare
+plan are release 1.1's, and its constraints serve the 1.0625 GHz grade and
+the coming 1.2 GHz grade (833 ps), whose port budgets are the same shares of
+the core period. Each release is rebuilt from its own commit, as the README's
+release table gives it.
 
 Hand-off views
 --------------
@@ -162,8 +156,9 @@ early by the difference. Every minimum delay is 0, so a slice clock that
 arrives later than its neighbours' takes from hold on the slice's inputs,
 and an earlier one takes from hold on its outputs.
 
-The budgets are the specification's (Partition budgets), and the interface
-document repeats the slice's (Ports).
+The budgets are the specification's (Port budgets), given there as shares of
+the core period for both grades, and the interface document repeats the
+slice's (Ports). The table gives them at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -173,26 +168,26 @@ document repeats the slice's (Ports).
      - Budget in ``func``, in and out
    * - ``eq_valid``, ``eq_sof``, ``eq_data``, ``eq_ready``
      - ``clk``
-     - 425 ps
+     - 425.4 ps (45.2%)
    * - ``dec_*``
      - ``clk``
-     - 375 ps
+     - 375.5 ps (39.9%)
    * - ``ft_in``, ``ft_out``
      - ``clk``
-     - 470 ps
+     - 470.5 ps (50.0%)
    * - ``apb_*``, ``presetn``
      - ``pclk``
      - 4,000 ps
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - ``clk``
-     - 470 ps
+     - 470.5 ps (50.0%)
    * - ``scan_in[24]``, ``scan_out[24]``
      - ``pclk``
      - 4,000 ps
    * - ``rst_n``
      - none
-     - 941 ps maximum delay from the port, clock latency ignored, no hold
-       check
+     - one core period (941 ps) of maximum delay from the port, clock
+       latency ignored, no hold check
 
 In the ``shift`` mode every port but ``rst_n``, ``scan_en`` and ``scan_mode``
 has 4,000 ps against its own clock, and ``rst_n`` has a maximum delay of
@@ -354,7 +349,8 @@ that it holds for this slice.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 50 ns, that is 54 ``clk`` cycles and 5 ``pclk`` cycles
+     - the longer of 54 ``clk`` cycles and 5 ``pclk`` cycles, 50.8 ns at
+       941 ps
    * - ``presetn``
      - 50 ns, that is 5 ``pclk`` cycles
 

@@ -11,7 +11,9 @@ demapped again with them, and the new extrinsic LLRs go to the decoder as well.
 
 The block is built in ASAP7 with LVT and SLVT cells (SLVT at most 35% of
 cells). It closes at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and hold is
-also checked at FF. The ports, registers and their outcomes are given in the
+also checked at FF. A 1.2 GHz grade for a 150 GBd carrier signs off the same
+layouts at 833 ps, which the grade's closure reaches in a later release (see
+Port budgets). The ports, registers and their outcomes are given in the
 interface specification. The arithmetic of the demapper follows the max-log
 approximation of the log-likelihood ratio described in the reference thesis
 *Digital demodulator architecture* (UFRJ, 2008), chapter on soft-decision
@@ -356,44 +358,89 @@ no idle cycle. The register at each partition boundary costs one of the three
 spare cycles of the original twelve-cycle budget, and the split of the metric
 sum over two stages a second.
 
-Partition budgets
------------------
+Port budgets
+------------
 
-The usable period is 941 ps less 28 ps of setup uncertainty, 913 ps. Budgets
-count from the mean clock arrival at the registers, and every minimum delay
-is 0. Where a partition's output delay is ``O`` and the receiving partition's
-input delay is ``I``, the two keep ``913 - O`` and ``913 - I`` for their own
-paths, and the top's wire between them gets ``O + I - 913``.
+One set of constraints serves both grades. The core period is read from
+``CORE_PERIOD_PS`` (941 or 833), and every budget at a boundary is a share of
+it, so a path keeps the same fraction of the cycle at either grade. The 28 ps
+of setup uncertainty stays as it is, since jitter does not scale with the
+period. Budgets count from the mean clock arrival at the registers, every
+minimum delay is 0, and each share is rounded up to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Delay
+     - Share
+     - 941 ps
+     - 833 ps
      - Derivation
-   * - lane LLR buses, in and out; top to lane control and tables
-     - 650 ps
-     - each partition keeps 263 ps (clock to output, a buffer, setup), and
-       the top's wire gets 387 ps, enough for about 300 um
+   * - slice ``eq_*``
+     - 45.2%
+     - 425.4 ps
+     - 376.6 ps
+     - the specification's 425 ps at 941 ps
+   * - slice ``dec_*``
+     - 39.9%
+     - 375.5 ps
+     - 332.4 ps
+     - the specification's 375 ps
+   * - slice ``ft_*``
+     - 50.0%
+     - 470.5 ps
+     - 416.5 ps
+     - the specification's 470 ps
+   * - slice ``scan_*`` of ``clk`` in ``func``
+     - 50.0%
+     - 470.5 ps
+     - 416.5 ps
+     - idle in this mode, half a period
    * - lane ``in_data``
-     - 500 ps
-     - the slice's 425 ps for the equalizer and 75 ps for the port buffer and
-       the wire across the west lane column on M6
+     - 53.2%
+     - 500.7 ps
+     - 443.2 ps
+     - the slice's equalizer share and 8.0% for the port buffer and the wire
+       across the west lane column on M6
+   * - lane LLR buses, in and out; top to lane control and tables;
+       exchange lane buses
+     - 69.1%
+     - 650.3 ps
+     - 575.7 ps
+     - register to register across a partition edge: each partition keeps
+       30.9% for clock to output, a buffer and setup (263 ps at 941 ps), and
+       the top's wire gets the rest, enough for about 300 um
    * - exchange ``dec_*``
-     - 425 ps
-     - the slice's 375 ps and 50 ps, since the exchange lies against the east
-       edge
+     - 45.2%
+     - 425.4 ps
+     - 376.6 ps
+     - the slice's decoder share and 5.3%, since the exchange lies against the
+       east edge
    * - exchange inputs from the top (``core_rst``, ``wr_*``, ``rd_*``,
        ``apr_drop``)
-     - 300 ps
-     - the top's registers lie beside the exchange
+     - 31.9%
+     - 300.2 ps
+     - 265.8 ps
+     - the top's registers lie beside the exchange, so their clock to output
+       and a short wire take under a third of the cycle
    * - exchange outputs to the top (``half_ok``, ``apr_*``)
-     - 500 ps
-     - the same short wire
-   * - scan ports in ``func``
-     - 470 ps at the slice, 525 ps in the partitions
-     - idle in this mode; half a period at the slice and 55 ps of wire
+     - 53.2%
+     - 500.7 ps
+     - 443.2 ps
+     - the same short wire, and the top's logic behind it
+   * - partition ``scan_*`` in ``func``
+     - 55.8%
+     - 525.1 ps
+     - 464.9 ps
+     - the slice's half period and 5.8% of wire
+   * - APB ports and ``presetn``
+     - 4 ns
+     - 4 ns
+     - 4 ns
+     - the specification's APB budget on ``pclk``
    * - every port in ``shift``
+     - 4 ns
+     - 4 ns
      - 4 ns
      - the specification's scan budget at 10 ns
 
@@ -401,7 +448,19 @@ The two clocks cross only through the configuration and status handshakes,
 which are bounded by one core period with ``set_max_delay
 -ignore_clock_latency`` and carry no hold check, and ``rst_n`` is bounded the
 same way into its synchronizer (4 ns in ``shift``, where it drives the reset
-net directly).
+net directly). Both bounds follow the grade's period.
+
+A path from a partition input straight to a partition output gets what the
+two shares leave. The exchange's ``core_rst`` to ``dec_ext_frame`` path runs
+through one SLVT gate and its wires (105.6 ps at release 1.2). At 941 ps its
+budgets leave 941 - 300.2 - 425.4 - 28 = 187.4 ps, and at 833 ps they leave
+833 - 265.8 - 376.6 - 28 = 162.6 ps, so the shares close it at both grades
+where budgets fixed in ps would leave -25.6 ps at 833 ps.
+
+At 833 ps a register-to-register path loses 108 ps against 941 ps, and a port
+path the part of it that its smaller budget does not return. The runs record
+"Placement at 833 ps" gives the worst path of each class at each level, which
+is where the grade's closure starts.
 
 Table sets
 ----------
@@ -428,7 +487,7 @@ Clocks, resets and modes
      - shift
    * - core
      - ``clk``
-     - 941 ps
+     - 941 ps (1.0625 GHz grade) or 833 ps (1.2 GHz grade)
      - 10 ns
    * - APB
      - ``pclk``
@@ -483,7 +542,8 @@ as it is. The feedthrough stages have no reset and keep carrying ``ft_in`` to
      - Minimum length
      - Covers
    * - ``rst_n``
-     - 50 ns (54 ``clk`` cycles and 5 ``pclk`` cycles)
+     - the longer of 54 ``clk`` cycles and 5 ``pclk`` cycles: 50.8 ns at
+       941 ps, 50 ns at 833 ps
      - synchronizers, the pipeline, and the configuration and status
        handshakes as seen from ``pclk``
    * - ``presetn``
@@ -790,51 +850,26 @@ the release's routed layout.
 A priori LLR of -16
 -------------------
 
-From release 1.2 every use of an a priori LLR in the lane reads a value of
--16 as -15: the a priori term of each point's metric and the subtraction in
-each extrinsic LLR. Only bit 0 of a -16 changes (``10000`` becomes
-``10001``). First-pass beats still use zero a priori LLRs. The reference
-model reads a -16 in the same way.
+Every use of an a priori LLR in the lane reads a value of -16 as -15: the a
+priori term of each point's metric and the subtraction in each extrinsic
+LLR. Only bit 0 of a -16 changes (``10000`` becomes ``10001``). First-pass
+beats still use zero a priori LLRs. The reference model reads a -16 in the
+same way.
 
 The change is made once for each LLR, in ``dmp_demap_engine`` between the
 stage-4 register ``apriori_word`` and the feedback mux, so every later
 register (``apriori_edge5`` to ``apriori_edge8`` and the registered label
 sums) holds the LLR as read. That path ends in the label sums of stage 5 and
-has most of a cycle free.
+has most of a cycle free. Note that an extrinsic LLR does not depend on its
+own a priori LLR, so a -16 shows only in the sample's other LLRs. The bench's
+``prior_change`` run returns one frame with every a priori LLR at -16 and
+counts them through the feedback pass.
 
-It is made as a metal-only ECO on release 1.1. Release 1.1's RTL, bench and
-scripts stay as they are, so make rebuilds release 1.1's layouts, and the
-change is the patch ``eco/apriori_minus16.patch`` to the RTL, the model and
-the bench, which make applies to a copy of the sources. The script
-``eco/lane.tcl`` then patches the rebuilt routed lane. Each of the twelve
-LLRs of a lane takes four spare cells of one cluster, nearest pairs of LLR
-and cluster first. The flops give their bits inverted (QN), so the new
-inverted bit 0 is ``qn0 & (qn4 | ~(qn3 & qn2 & qn1))``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Inputs
-     - Output
-   * - ``nand2_0``
-     - ``qn3``, ``qn2``
-     - ``~(qn3 & qn2)``
-   * - ``inv_0``
-     - the NAND's output
-     - ``qn3 & qn2``
-   * - ``nand2_1``
-     - the inverter's output, ``qn1``
-     - ``~(qn3 & qn2 & qn1)``
-   * - ``oa21``
-     - ``qn4`` and the NAND's output (OR), ``qn0`` (AND)
-     - the new inverted bit 0, which drives every logic load of bit 0
-
-The scan chain keeps the flop's own output. Only the touched nets are routed
-again, from the same placement, so the base layers, the clock tree and every
-pin stay as they were. Both revisions of the slice take the same patched
-lane, and the top's layout is release 1.1's, timed again through the patched
-lane's views.
+Release 1.2 made this change as a metal-only ECO on release 1.1's routed
+lane, in four spare cells for each of the lane's twelve LLRs, with only wires
+and vias changed (masks V1 to M5). From release 2.0 the change is ordinary RTL
+and the lane is laid out with it. Release 1.2 is rebuilt and signed off from
+its own commit, which holds the ECO's patch, script and configurations.
 
 Reduced revision
 ----------------
