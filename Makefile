@@ -239,14 +239,17 @@ handoff-reports: $(addprefix signoff-current-,$(LEVELS))
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports, $$(find $(HANDOFF) -type f | wc -l) files listed in SHA256SUMS"
 
-# Worst setup path of each class at a level's stage (CLASS_STAGE)
+# Worst setup path of each class at a level's stage (CLASS_STAGE), on the
+# database as it is: the report may time a layout at another grade's period,
+# so it never rebuilds one
 CLASS_STAGE ?= place
 
 define class_rules
-classes-$(1): $(call pnr_dir,$(1))/$$(CLASS_STAGE).odb
+classes-$(1):
+	@test -s $(call pnr_dir,$(1))/$$(CLASS_STAGE).odb || { echo "classes: no $(call pnr_dir,$(1))/$$(CLASS_STAGE).odb; build it first"; exit 1; }
 	$(call pnr_env,$(1)) PNR_CLASS_STAGE=$$(CLASS_STAGE) $$(PNR_STAGE_RUN) flow/common/path_classes.tcl 2>&1 \
 	  | tee $(call pnr_dir,$(1))/logs/classes_$$(CLASS_STAGE).log | grep 'classes:'
-	@test -s $(call pnr_dir,$(1))/reports/path_classes_$$(CLASS_STAGE).txt
+	@test -s $(call pnr_dir,$(1))/reports/path_classes_$$(CLASS_STAGE)_$$(CORE_PERIOD_PS).txt
 
 .PHONY: classes-$(1)
 endef
@@ -259,8 +262,11 @@ GRADE_1200_BUILD := $(BUILD)/grade-1200
 GRADE_1200_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_1200_BUILD) BLOCK_BUILD=$(BUILD) CORE_PERIOD_PS=833
 
 grade-1200-place: abstract-lane abstract-exchange
+	$(GRADE_1200_MAKE) place-lane place-exchange
 	$(GRADE_1200_MAKE) classes-lane classes-exchange
+	$(GRADE_1200_MAKE) SLICE_REVISION=base place-slice
 	$(GRADE_1200_MAKE) SLICE_REVISION=base classes-slice
+	$(GRADE_1200_MAKE) SLICE_REVISION=reduced place-slice
 	$(GRADE_1200_MAKE) SLICE_REVISION=reduced classes-slice
 
 grade-1200-flat-timing:

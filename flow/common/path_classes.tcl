@@ -15,10 +15,17 @@ if {[info exists extra_layer_rc]} {
     set_layer_rc -layer $layer -resistance $resistance
   }
 }
-if {$::clock_tree_built} {
+# Parasitics: the routed level's extraction where it has one, else estimates
+set spef [file dirname [block_view $level lef]]/$level.spef
+if {$stage eq "finish" && [file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted"
+} elseif {$::clock_tree_built} {
   estimate_parasitics -global_routing
+  set parasitics "estimated from global routes"
 } else {
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 
 # Registers and macros: the kit's SRAMs and register files, and at the top the partitions
@@ -68,8 +75,8 @@ set port_groups [dict get {
 } $level]
 
 # Report one class: its worst setup path at SS, or that it has none
-set table [open $out_dir/reports/path_classes_$stage.txt w]
-puts $table "# level $level, stage $stage, core period $::env(CORE_PERIOD_PS) ps, setup at SS"
+set table [open $out_dir/reports/path_classes_${stage}_$::env(CORE_PERIOD_PS).txt w]
+puts $table "# level $level, stage $stage, core period $::env(CORE_PERIOD_PS) ps, setup at SS, parasitics $parasitics"
 puts $table "# class | slack_ps | startpoint | endpoint"
 proc report_class {label args} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
@@ -110,11 +117,14 @@ if {$level eq "slice"} {
   report_class "core reset bound" -from [get_ports rst_n]
 }
 
-# Share of SLVT cells among the LVT and SLVT ones
+# Share of SLVT cells among the LVT and SLVT ones, taps, fill and decap left out
 set lvt 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
   if {[string match *_ASAP7_75t_SL $master]} {
     incr slvt
   } elseif {[string match *_ASAP7_75t_L $master]} {
@@ -122,6 +132,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set share [format "%.1f" [expr {100.0 * $slvt / ($lvt + $slvt)}]]
-puts $table "# SLVT share $share% ($slvt of [expr {$lvt + $slvt}] cells, taps and fill included)"
+puts $table "# SLVT share $share% ($slvt of [expr {$lvt + $slvt}] cells)"
 close $table
 log_step "classes: SLVT share $share% ($slvt of [expr {$lvt + $slvt}] cells)"
