@@ -310,8 +310,9 @@ ci-function:
 GRADE_1200_CONFIGS := lane-1200 exchange-1200 slice-1200
 
 ci-grade-1200:
-	$(foreach config,$(GRADE_1200_CONFIGS),signoff run signoff/$(config).toml --only lock,design,bench --out $(BUILD)/signoff-ci/$(config)
-	)
+	signoff run signoff/lane-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/lane-1200
+	signoff run signoff/exchange-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/exchange-1200
+	signoff run signoff/slice-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/slice-1200-base
 
 ci-equiv-lane:
 	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }
