@@ -340,7 +340,7 @@ IDENTITY_BAD := $(CHECKS_DIR)/identity_bad/slice_base_box.gds
 check-identity-bad:
 	@mkdir -p $(dir $(IDENTITY_BAD))
 	$(PYTHON) $(CHECK_SCRIPTS)/gds_identity.py add-box --gds $(IDENTITY_BASE) --cell dmp_lane --layer 20/0 \
-	  --x 36.0 --y 30.0 --size 0.1 --out $(IDENTITY_BAD)
+	  --x 36.346 --y 28.435 --size 0.1 --out $(IDENTITY_BAD)
 	$(call expect_failure,$@,$(call identity,$(IDENTITY_BASE),$(IDENTITY_BAD)),$(CHECKS_DIR)/identity_bad/check.log,identity: FAIL dmp_lane .*layer 20/0 differs)
 
 .PHONY: check-identity check-identity-bad
