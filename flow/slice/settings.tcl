@@ -135,12 +135,14 @@ set hold_margin 5
 # the clock's own 8 ps of uncertainty
 set block_hold_uncertainty 18
 
-# On extracted wires the repair needs less in hand. Flat timing read the
-# feedthrough inputs' hold 2.6 ps worse than sign-off at the top, because the
-# mean clock arrival that the port budgets count from then takes in the
-# partitions' registers, so hold keeps 6 ps.
+# On extracted wires the repair needs less in hand. Flat timing reads the
+# feedthrough inputs' hold worse than sign-off at the top, because the mean
+# clock arrival that the port budgets count from then takes in the
+# partitions' registers: 2.6 ps at release 1.0, 4.9 ps in the reduced
+# revision with the -16 rule, where sign-off also read 3.3 ps less than the
+# repair had left. So hold keeps 12 ps.
 set eco_setup_margin 5
-set eco_hold_margin 6
+set eco_hold_margin 12
 
 # Sign-off read one pin at 0.330 ns where the repair on routed wires had left
 # it under the 0.32 ns limit, so slew keeps 10% in hand there
