@@ -26,30 +26,30 @@ lane,synth_cells,7886
 lane,timed_endpoints,8428
 lane,wire_length_um,48145.9
 slice-base,bench_samples_per_cycle,2
-slice-base,cell_area_um2,1870.38
+slice-base,cell_area_um2,1884.25
 slice-base,core_area_um2,49174.4
 slice-base,die_area_um2,50207.5
 slice-base,excepted_endpoints,704
 slice-base,exceptions,8
-slice-base,hold_slack_ns,0.008573
+slice-base,hold_slack_ns,0.011218
 slice-base,max_delays_ns,4.941
 slice-base,period_ns,0.941
-slice-base,power_mw,202.904
-slice-base,setup_slack_ns,0.090464
+slice-base,power_mw,202.937
+slice-base,setup_slack_ns,0.090882
 slice-base,synth_cells,3958
 slice-base,timed_endpoints,10634
-slice-base,wire_length_um,394699
+slice-base,wire_length_um,395091
 slice-reduced,bench_samples_per_cycle,2
-slice-reduced,cell_area_um2,1999.72
+slice-reduced,cell_area_um2,2039.25
 slice-reduced,core_area_um2,45142.3
 slice-reduced,die_area_um2,46148.6
 slice-reduced,excepted_endpoints,704
 slice-reduced,exceptions,8
-slice-reduced,hold_slack_ns,0.002657
+slice-reduced,hold_slack_ns,0.010747
 slice-reduced,max_delays_ns,4.941
 slice-reduced,period_ns,0.941
-slice-reduced,power_mw,203.555
-slice-reduced,setup_slack_ns,0.035088
+slice-reduced,power_mw,203.726
+slice-reduced,setup_slack_ns,0.039319
 slice-reduced,synth_cells,3958
 slice-reduced,timed_endpoints,10634
-slice-reduced,wire_length_um,399375
+slice-reduced,wire_length_um,400453
