@@ -269,9 +269,12 @@ grade-1200-place: abstract-lane abstract-exchange
 	$(GRADE_1200_MAKE) SLICE_REVISION=reduced place-slice
 	$(GRADE_1200_MAKE) SLICE_REVISION=reduced classes-slice
 
+# Both revisions run, and the target fails if either does
 grade-1200-flat-timing:
-	$(MAKE) --no-print-directory SLICE_REVISION=base CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_base check-flat-timing
-	$(MAKE) --no-print-directory SLICE_REVISION=reduced CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_reduced check-flat-timing
+	@status=0; \
+	$(MAKE) --no-print-directory SLICE_REVISION=base CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_base check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory SLICE_REVISION=reduced CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_reduced check-flat-timing || status=1; \
+	exit $$status
 
 # Early sign-off of the grade's configurations on those placements
 grade-1200-early:

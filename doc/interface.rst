@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 941 ps
+     - core clock, 941 ps (833 ps in the 1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -193,8 +193,9 @@ Ports
      - scan chains
 
 Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. The
-budgets are 425 ps for the equalizer, 375 ps for the decoder, 470 ps for the
-feedthrough and 4 ns for APB, in and out, and 4 ns for scan in ``shift``.
+budgets are shares of the core period, in and out: 45.2% for the equalizer,
+39.9% for the decoder and 50.0% for the feedthrough (425.4, 375.5 and 470.5 ps
+at 941 ps). APB has 4 ns, and scan 4 ns in ``shift``.
 
 Transfers
 ---------

@@ -39,3 +39,13 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 016,lane,release sign-off PASS (ECO),40ab731,+94.8,0,+6.2,0,0,51.6,9100,016-release-1.2.rst
 016,slice,release sign-off PASS (ECO base),40ab731,+54.7,0,+8.4,0,0,67.6,16110,016-release-1.2.rst
 016,slice,release sign-off PASS (ECO reduced),40ab731,+79.4,0,+8.1,0,0,73.5,14456,016-release-1.2.rst
+017,lane,sign-off PASS (main line),9e9a376,+87.7,0,+8.4,0,0,51.7,9120,017-main-line-2.0.rst
+017,exchange,sign-off PASS (main line),9e9a376,+78.6,0,+4.7,0,0,45.5,18081,017-main-line-2.0.rst
+017,slice,sign-off PASS (main line base),9e9a376,+90.5,0,+8.6,0,0,67.4,14052,017-main-line-2.0.rst
+017,slice,sign-off PASS (main line reduced),9e9a376,+35.1,0,+2.7,0,0,73.7,15566,017-main-line-2.0.rst
+017,slice,sign-off PASS (12 ps hold kept base),2dd3b4b,+90.9,0,+11.2,0,0,67.5,14289,017-main-line-2.0.rst
+017,slice,sign-off PASS (12 ps hold kept reduced),2dd3b4b,+39.3,0,+10.7,0,0,73.8,16086,017-main-line-2.0.rst
+018,lane,placement at 833 ps,2dd3b4b,+31.1,0,-10.0,0.099,,49.3,8804,018-placement-833.rst
+018,exchange,placement at 833 ps,2dd3b4b,+71.0,0,-14.2,0.099,,42.0,16839,018-placement-833.rst
+018,slice,placement at 833 ps (base),2dd3b4b,-18.5,-18.5,+12.6,0.089,,67.0,16846,018-placement-833.rst
+018,slice,placement at 833 ps (reduced),2dd3b4b,-4.0,-4.0,+13.0,0.091,,72.9,16517,018-placement-833.rst
