@@ -457,6 +457,15 @@ budgets leave 941 - 300.2 - 425.4 - 28 = 187.4 ps, and at 833 ps they leave
 833 - 265.8 - 376.6 - 28 = 162.6 ps, so the shares close it at both grades
 where budgets fixed in ps would leave -25.6 ps at 833 ps.
 
+Each level is signed off twice on the same built files: by ``lane``,
+``exchange`` and ``slice`` (revisions ``base`` and ``reduced``) at 941 ps
+against the specification's limits, and by ``lane-1200``, ``exchange-1200``
+and ``slice-1200`` at 833 ps against the grade's limits. The grade's limits
+take the macro power at 941/833 times the specification's (4.52 mW a
+``fakeram7_256x32``, 6.78 mW a ``fakeregfile_128x64``), and ``slice-1200``
+reads its partitions' levels and power from their 1200 runs. Both run the
+bench at their own period.
+
 At 833 ps a register-to-register path loses 108 ps against 941 ps, and a port
 path the part of it that its smaller budget does not return. The runs record
 "Placement at 833 ps" gives the worst path of each class at each level, which
