@@ -146,6 +146,60 @@ of the lane at (36.0, 30.0) touched the new lane's wiring, so the bad input
 stopped before comparing. The box now stands at (36.346, 28.435), clear of
 M2 by 20 nm.
 
+From a fresh clone
+------------------
+
+A fresh clone of commit 2dd3b4b, with the locked limits beside it, ran
+``make signoff RELEASE=1`` in 48 minutes on 15 cores. Every level was rebuilt
+from the RTL and signed off with the release bars, and the record check held
+each run within 2% of ``runs/signoff.csv``.
+
+::
+
+    signoff: lane SIGNOFF PASS (release)            lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff: exchange SIGNOFF PASS (release)        exchange: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: slice-base SIGNOFF PASS (release)      slice-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: slice-reduced SIGNOFF PASS (release)   slice-reduced: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    checks: 21 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - lane and exchange, synthesis to GDS and views, side by side
+     - 28 s / 51 s
+     - built
+   * - sign-off of the lane / the exchange, beside the slice layouts
+     - 1,318 s / 1,275 s
+     - PASS / PASS
+   * - sign-off of slice base / reduced, beside ``make checks`` and the
+       reduced revision's checks
+     - 1,356 s / 1,297 s; 952 s
+     - PASS / PASS; 21 of 21, and layout, scan, clock skew and flat timing
+       of the reduced revision
+   * - hand-off of both revisions
+     - 131 s
+     - built, 12 hand-off SDC files pass
+
+Its figures equal the working tree's runs above, and its GDS equal the
+working tree's builds:
+
+::
+
+    0050fa39675123e7c4d93ec3705b563bde23b2ce55631c783deb903b6771bd38  dmp_lane.gds (both revisions)
+    245cc31630c2dd39507a93fd5e1b0743f485c662fc3d8f8b26b8d24af0d09b47  dmp_exchange.gds (both revisions)
+    57abff21a1562cb902115c65ab33e2c64edad27c7e2799c83b8e8cba7d48ed8d  dmp_slice.gds (base)
+    daf73574e814f5d22130524af9cca9b8c6575b5af76df21a1038706694b5c66b  dmp_slice.gds (reduced)
+
+Flat timing read +86.0 / +32.7 ps of setup at SS and +6.2 / +6.2 ps of hold
+at FF (base / reduced). The clock means across the partitions spread by
+8.8 / 7.5 ps at SS and 6.5 / 8.4 ps at FF, against 25 ps. SLVT is 0.5% of the
+slice's 68,850 cells. Channels are 9.9 to 10.2 um, and ``make
+check-release-pins`` found the die and every pin of release 1.0 in both
+revisions.
+
 A mistake on the way
 --------------------
 

@@ -49,3 +49,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 018,exchange,placement at 833 ps,2dd3b4b,+71.0,0,-14.2,0.099,,42.0,16839,018-placement-833.rst
 018,slice,placement at 833 ps (base),2dd3b4b,-18.5,-18.5,+12.6,0.089,,67.0,16846,018-placement-833.rst
 018,slice,placement at 833 ps (reduced),2dd3b4b,-4.0,-4.0,+13.0,0.091,,72.9,16517,018-placement-833.rst
+017,lane,release sign-off PASS (fresh clone),2dd3b4b,+87.7,0,+8.4,0,0,51.7,9120,017-main-line-2.0.rst
+017,exchange,release sign-off PASS (fresh clone),2dd3b4b,+78.6,0,+4.7,0,0,45.5,18081,017-main-line-2.0.rst
+017,slice,release sign-off PASS (fresh clone base),2dd3b4b,+90.9,0,+11.2,0,0,67.5,14289,017-main-line-2.0.rst
+017,slice,release sign-off PASS (fresh clone reduced),2dd3b4b,+39.3,0,+10.7,0,0,73.8,16086,017-main-line-2.0.rst
