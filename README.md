@@ -104,15 +104,18 @@ The spare mix, grid and ties are in the specification (Spare cells).
 
 ### Open
 
-- The 1.2 GHz grade is not closed. On the main line's routed layouts timed
-  at 833 ps, the lane's register-to-register path ends at -25.2 ps and the
-  reduced slice's equalizer inputs and feedthrough outputs at -22.0 and
-  -30.4 ps, and flat timing at 833 ps fails (runs record "Placement at 833
-  ps"). The 1200 configurations have not run whole.
-- The base slice's IR drop is 2.24% of its 2.5% at 941 ps; at the grade's
+- The 1.2 GHz grade is not closed. Flat timing of the signed-off slice at
+  833 ps ends at -20.3 ps (base, the lanes' scale path) and -26.5 ps
+  (reduced, `eq_sof` into the sequencer), and the flow's timing of the
+  reduced top at 833 ps also fails its feedthrough outputs by -30.4 ps
+  (runs record "Placement at 833 ps"). The 1200 configurations have run
+  lock, design, bench and the early sign-off only.
+- The base slice's IR drop is 2.22% of its 2.5% at 941 ps; at the grade's
   macro power it has little margin.
 - The reduced revision's clock arrivals at its port registers spread to
-  45.6 ps at SS against sign-off's 47.05 ps.
+  45.9 ps at SS against sign-off's 47.05 ps.
+- The hand-off carries SDC at 941 ps only; the plan asks for both grades'
+  at release 2.0.
 - Every timing, power and IR figure is an estimate, since the kit's SRAM and
   register file have typical views only.
 - An extrinsic LLR does not depend on its own a priori LLR, so a -16 shows
