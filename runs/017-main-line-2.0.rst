@@ -39,7 +39,10 @@ The reset runs printed:
 
 In a clean clone, sign-off's bench check of ``lane-1200``, ``exchange-1200``
 and ``slice-1200-base`` passed all twelve runs at 833 ps (the runs applied
-0.834 ns, within 1%), beside lock and design.
+0.834 ns, within 1%), beside lock and design. Sign-off's twelve runs took
+31.7 to 33.9 s of wall time together at 833 ps in that CI run, and 36.6 s at
+941 ps in the release run below, within its 40 s aim. CI on the final commit
+passed 19 of 19 steps in 13.5 minutes.
 
 Sign-off at 941 ps
 ------------------
