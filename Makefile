@@ -301,7 +301,7 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
-CI_STEPS := ci-function ci-grade-1200 place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
+CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 

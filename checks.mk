@@ -90,7 +90,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity|designs
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -345,10 +345,26 @@ check-identity-bad:
 
 .PHONY: check-identity check-identity-bad
 
+# Design descriptions of the 1.2 GHz grade: each is its base with the core
+# clock at 833 ps, so that both grades judge the same design and bench
+
+GRADE_DESIGNS := --pair designs/lane.json=designs/lane-1200.json --pair designs/exchange.json=designs/exchange-1200.json \
+  --pair designs/slice.json=designs/slice-1200.json
+grade_designs = $(PYTHON) $(CHECK_SCRIPTS)/grade_designs.py --clock clk --period-ns 0.833 $(1)
+
+check-designs:
+	$(call tool_check,designs,$(call grade_designs,$(GRADE_DESIGNS)),$(CHECKS_DIR)/designs/check.log)
+
+# The check must fail on a lane description of the grade that lacks the base's last bench run
+check-designs-bad:
+	$(call expect_failure,$@,$(call grade_designs,--pair designs/lane.json=$(CHECK_CASES)/lane-1200_stale.json),$(CHECKS_DIR)/designs_bad/check.log,designs: FAIL .*plusargs has 11 entries, expected 12)
+
+.PHONY: check-designs check-designs-bad
+
 # All checks, and the bad inputs that each must fail on
 
-CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-release-pins check-identity
-CHECKS_BAD := check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-release-pins check-identity check-designs
+CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad
 
 checks:
 	@passed=0; failed=0; \

@@ -203,6 +203,12 @@ slice's 68,850 cells. Channels are 9.9 to 10.2 um, and ``make
 check-release-pins`` found the die and every pin of release 1.0 in both
 revisions.
 
+After that run, ``make check-designs`` was added: it holds each
+``designs/NAME-1200.json`` to its base with only the period of ``clk``
+changed, and fails on a lane description that lacks the base's last bench
+run. It runs in CI and among ``make checks``, which now has 23 targets; the
+fresh-clone run above had the 21 before it.
+
 A mistake on the way
 --------------------
 
