@@ -433,11 +433,12 @@ minimum delay is 0, and each share is rounded up to 0.1 ps.
      - 525.1 ps
      - 464.9 ps
      - the slice's half period and 5.8% of wire
-   * - APB ports and ``presetn``
+   * - APB ports, ``presetn``, and ``scan_in[24]`` and ``scan_out[24]`` in
+       ``func``
      - 4 ns
      - 4 ns
      - 4 ns
-     - the specification's APB budget on ``pclk``
+     - the specification's APB budget on ``pclk``, whose chain is the 25th
    * - every port in ``shift``
      - 4 ns
      - 4 ns
