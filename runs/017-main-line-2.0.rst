@@ -41,8 +41,8 @@ In a clean clone, sign-off's bench check of ``lane-1200``, ``exchange-1200``
 and ``slice-1200-base`` passed all twelve runs at 833 ps (the runs applied
 0.834 ns, within 1%), beside lock and design. Sign-off's twelve runs took
 31.7 to 33.9 s of wall time together at 833 ps in that CI run, and 36.6 s at
-941 ps in the release run below, within its 40 s aim. CI on the final commit
-passed 19 of 19 steps in 13.5 minutes.
+941 ps in the release run below, within its 40 s aim. CI in a clean clone
+passed 21 of 21 steps in 13.9 minutes, with the design comparison below.
 
 Sign-off at 941 ps
 ------------------
@@ -207,7 +207,8 @@ After that run, ``make check-designs`` was added: it holds each
 ``designs/NAME-1200.json`` to its base with only the period of ``clk``
 changed, and fails on a lane description that lacks the base's last bench
 run. It runs in CI and among ``make checks``, which now has 23 targets; the
-fresh-clone run above had the 21 before it.
+fresh-clone run above had the 21 before it. All 23 passed in the working
+tree on the same layouts.
 
 A mistake on the way
 --------------------
