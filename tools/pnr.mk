@@ -32,13 +32,13 @@ PNR_TREE_OPTIONS := -max_skew 20
 abstract_files = $(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block).lef $(foreach corner,ss tt ff,$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block)_$(corner).lib))
 
 # Environment of a stage run
-pnr_env = PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$(1)) PNR_BLOCK_BUILD=$(BLOCK_BUILD) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
+pnr_env = CORE_PERIOD_PS=$(BUILD_PERIOD_PS) PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$(1)) PNR_BLOCK_BUILD=$(BLOCK_BUILD) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
   PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS) PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
 
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
 $(call pnr_dir,$(1))/$(2).sha: FORCE $(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS)))
-	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/pins/*.txt) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN) period $$(CORE_PERIOD_PS)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
+	$$(call stamp,$$@,$(if $(3),$(call pnr_dir,$(1))/$(3).odb,$(BUILD)/$(1)/synth/synth.v) $$(wildcard constraints/*.sdc) $$(filter-out flow/common/abstract.tcl,$$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/pins/*.txt) $(if $(filter slice,$(1)),$(abstract_files)) $(if $(filter slice-floorplan,$(1)-$(2)),$(if $(filter reduced,$(SLICE_REVISION)),$(BASE_PINS))),$$(PNR_STAGE_RUN) period $$(BUILD_PERIOD_PS)$(if $(filter slice,$(1)), revision $(SLICE_REVISION)))
 
 $(call pnr_dir,$(1))/$(2).odb: $(call pnr_dir,$(1))/$(2).sha
 	@echo "pnr: $(1) $(2)"
@@ -59,10 +59,11 @@ $(BASE_PINS):
 endif
 
 # Abstract views of a finished level: the LEF, then each corner's timing view
-# and parasitics in a session of its own, then each mode's constraints
+# and parasitics in a session of its own, then each mode's constraints at the
+# core period of each grade, named by that period
 abstract_views = $(call pnr_dir,$(1))/abstract/$(1).lef $(call pnr_dir,$(1))/abstract/$(1).spef \
   $(foreach corner,ss tt ff,$(call pnr_dir,$(1))/abstract/$(1)_$(corner).lib $(call pnr_dir,$(1))/abstract/$(1)_$(corner)_clock.txt) \
-  $(foreach mode,func shift,$(call pnr_dir,$(1))/abstract/$(1).$(mode).sdc)
+  $(foreach mode,func shift,$(foreach period,$(GRADE_PERIODS),$(call pnr_dir,$(1))/abstract/$(1).$(mode).$(period)ps.sdc))
 
 define pnr_abstract_rules
 $(call abstract_views,$(1)) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstract.tcl flow/common/split_supply_pins.py flow/$(1)/settings.tcl $(wildcard constraints/*.sdc)
@@ -70,8 +71,8 @@ $(call abstract_views,$(1)) &: $(call pnr_dir,$(1))/finish.odb flow/common/abstr
 	@mkdir -p $(call pnr_dir,$(1))/logs
 	$(call pnr_env,$(1)) PNR_VIEW=lef PNR_CORNERS=ss $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_lef.log
 	$(foreach corner,ss tt ff,$(call pnr_env,$(1)) PNR_VIEW=$(corner) PNR_CORNERS=$(corner) $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_$(corner).log
-	)$(foreach mode,func shift,$(call pnr_env,$(1)) PNR_VIEW=$(mode) PNR_CORNERS="ss tt ff" PNR_MODE_SDC=constraints/$(1).$(mode).sdc $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_$(mode).log
-	)@for view in $(call abstract_views,$(1)); do test -s $$$$view || { echo "pnr: $$$$view was not written"; exit 1; }; done
+	)$(foreach mode,func shift,$(foreach period,$(GRADE_PERIODS),$(call pnr_env,$(1)) CORE_PERIOD_PS=$(period) PNR_VIEW=$(mode) PNR_CORNERS="ss tt ff" PNR_MODE_SDC=constraints/$(1).$(mode).sdc $$(PNR_STAGE_RUN) flow/common/abstract.tcl 2>&1 | tee $(call pnr_dir,$(1))/logs/abstract_$(mode)_$(period).log
+	))@for view in $(call abstract_views,$(1)); do test -s $$$$view || { echo "pnr: $$$$view was not written"; exit 1; }; done
 
 abstract-$(1): $(call pnr_dir,$(1))/abstract/$(1).lef
 .PHONY: abstract-$(1)
