@@ -11,11 +11,17 @@ LEVELS := lane exchange slice
 BLOCKS := lane exchange
 SLICE_REVISION ?= base
 
-# Core period of the grade that the layouts are built and timed at, in ps:
-# 941 for the 1.0625 GHz grade, 833 for the 1.2 GHz grade. The constraints
-# read it from the environment.
-CORE_PERIOD_PS ?= 941
+# Core period that every level is synthesized, placed, clocked and routed at,
+# in ps: the 1.2 GHz grade's. One layout of each level serves both grades.
+override BUILD_PERIOD_PS := 833
+
+# Core period that the checks, the simulation and the hand-off's constraints
+# time at, in ps: 833 for the 1.2 GHz grade, 941 for the 1.0625 GHz grade.
+# The constraints read it from the environment; a build step always gets
+# BUILD_PERIOD_PS instead.
+CORE_PERIOD_PS ?= $(BUILD_PERIOD_PS)
 export CORE_PERIOD_PS
+GRADE_PERIODS := 941 833
 
 # Build folder of the partitions whose views the top reads, by default this one
 BLOCK_BUILD ?= $(BUILD)
@@ -52,11 +58,11 @@ block_views = $(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(b
 
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE $(if $(filter slice,$(1)),$(block_views))
-	$$(call stamp,$$@,tools/synth.tcl designs/$(1).json $$(wildcard constraints/*.sdc) $$(call rtl_files,$(1)) $(if $(filter slice,$(1)),$$(block_views)),$$(SYNTH_RUN) period $$(CORE_PERIOD_PS))
+	$$(call stamp,$$@,tools/synth.tcl designs/$(1).json $$(wildcard constraints/*.sdc) $$(call rtl_files,$(1)) $(if $(filter slice,$(1)),$$(block_views)),$$(SYNTH_RUN) period $$(BUILD_PERIOD_PS))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sha
 	@echo "synthesis of $(1)"
-	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/synth $$(call rtl_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	CORE_PERIOD_PS=$$(BUILD_PERIOD_PS) $$(SYNTH_RUN) $(1) $(BUILD)/$(1)/synth $$(call rtl_files,$(1)) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
 	@test -s $$@
 	@cat $(BUILD)/$(1)/synth/cells.rpt
 
@@ -115,26 +121,40 @@ early: $(addprefix early-,$(LEVELS))
 early-%: synth-%
 	signoff run signoff/$*.toml --early $(call early_input,$*)
 
+# The 1.2 GHz grade's early checks on the same inputs, in folders of their own
+define early_grade_rules
+early-$(1)-1200: synth-$(1)
+	signoff run signoff/$(1)-1200.toml --early $$(call early_input,$(1)) --out $(BUILD)/signoff-early/$(1)-1200
+
+.PHONY: early-$(1)-1200
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_grade_rules,$(level))))
+
 validate:
-	@for config in $(addprefix signoff/,$(addsuffix .toml,$(LEVELS)) $(addsuffix .toml,$(GRADE_1200_CONFIGS))); do signoff validate $$config; done
+	@for config in $(addprefix signoff/,$(addsuffix .toml,$(SIGNOFF_CONFIGS))); do signoff validate $$config; done
 
 # Sign-off runs. A release run applies the release bars (make signoff RELEASE=1).
+# Each level has one layout and two configurations: LEVEL at the 1.0625 GHz
+# grade (941 ps) and LEVEL-1200 at the 1.2 GHz grade (833 ps).
 RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
-SIGNOFF_JOBS ?= 5
-signoff_name = $(if $(filter slice,$(1)),slice-$(SLICE_REVISION),$(1))
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -1200,$(LEVELS))
+signoff_level = $(patsubst %-1200,%,$(1))
+signoff_name = $(if $(filter slice%,$(1)),$(1)-$(SLICE_REVISION),$(1))
+signoff_args = $(if $(filter slice%,$(1)),-D revision=$(SLICE_REVISION))
 
 define signoff_rules
-signoff-$(1): gds-$(1)
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
+signoff-$(1): gds-$(call signoff_level,$(1))
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $$(call signoff_args,$(1))
 
 # The run alone, on layouts already built, so that runs side by side never
 # check the same stamps at once
 signoff-run-$(1):
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $(if $(filter slice,$(1)),-D revision=$$(SLICE_REVISION))
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) $$(call signoff_args,$(1))
 
 # Run the sign-off only where no run exists of the files as they are now
-signoff-current-$(1): gds-$(1)
+signoff-current-$(1): gds-$(call signoff_level,$(1))
 	@if $(PYTHON) scripts/signoff_current.py $(BUILD)/signoff/$$(call signoff_name,$(1))/report.json; then \
 	  echo "signoff: the run $$(call signoff_name,$(1)) is of the current files"; \
 	else \
@@ -142,7 +162,7 @@ signoff-current-$(1): gds-$(1)
 	fi
 .PHONY: signoff-$(1) signoff-run-$(1) signoff-current-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_rules,$(config))))
 
 # Every level rebuilt to GDS and signed off, then the project's checks on the
 # signed-off layouts and the hand-off. Independent steps run side by side;
@@ -172,12 +192,15 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/times.txt
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
 	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
+	  'signoff-lane-1200|$(SIGNOFF_MAKE) signoff-run-lane-1200' 'signoff-exchange-1200|$(SIGNOFF_MAKE) signoff-run-exchange-1200' \
 	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice')
-	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=5 signoff-run-slice' \
-	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=5 signoff-run-slice' \
+	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
+	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice' \
+	  'signoff-slice-1200-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice-1200' \
+	  'signoff-slice-1200-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice-1200' \
 	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
 	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
-	@for run in lane exchange slice-base slice-reduced; do \
+	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
 	    $(BUILD)/signoff/$$run/report.json $$run; \
 	done
@@ -202,20 +225,16 @@ handoff_libs = $(call flat_libs,SS) $(if $(filter slice,$(1)),$(foreach block,$(
 handoff_sdc = HANDOFF_SDC=$(2) HANDOFF_TOP=$(call level_top,$(1)) HANDOFF_LIBS="$(call handoff_libs,$(1),$(or $(5),$(HANDOFF)))" \
   HANDOFF_NETLIST=$(3) HANDOFF_SPEF=$(4) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/handoff_sdc.tcl
 
-# $(call handoff_sdc_check,LEVEL,MODE): the check on the hand-off folder
-handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1).spef,$(HANDOFF)),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2).log)
+# $(call handoff_sdc_check,LEVEL,MODE,PERIOD): the check on the hand-off folder
+handoff_sdc_check = $(call tool_check,handoff,$(call handoff_sdc,$(1),$(HANDOFF)/$(1).$(2).$(3)ps.sdc,$(HANDOFF)/$(call level_top,$(1)).v,$(HANDOFF)/$(1).spef,$(HANDOFF)),$(CHECKS_DIR)/handoff/$(SLICE_REVISION)_$(1)_$(2)_$(3).log)
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@$(foreach level,$(LEVELS),for file in $(call handoff_files,$(level)); do \
 	  name=$$(basename $$file); cp $$file $(HANDOFF)/$$(echo $$name | sed 's/^finish/$(call level_top,$(level))/'); \
 	done;)
-	$(call handoff_sdc_check,lane,func)
-	$(call handoff_sdc_check,lane,shift)
-	$(call handoff_sdc_check,exchange,func)
-	$(call handoff_sdc_check,exchange,shift)
-	$(call handoff_sdc_check,slice,func)
-	$(call handoff_sdc_check,slice,shift)
+	$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach period,$(GRADE_PERIODS),$(call handoff_sdc_check,$(level),$(mode),$(period))
+	)))
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
 
@@ -224,10 +243,11 @@ check-handoff-sdc-bad:
 	$(call expect_failure,$@,$(call handoff_sdc,lane,constraints/lane.func.sdc,$(call pnr_dir,lane)/finish.v,$(call pnr_dir,lane)/abstract/lane.spef),$(CHECKS_DIR)/handoff_bad/check.log,handoff: FAIL lane.func.sdc is not plain SDC)
 
 # Sign-off reports for the hand-off: each level's report, its IR logs and its
-# setup and hold reports by mode and corner, from runs of the current files
-HANDOFF_RUNS = lane exchange slice-$(SLICE_REVISION)
+# setup and hold reports by mode and corner at both grades, from runs of the
+# current files
+HANDOFF_RUNS = lane exchange slice-$(SLICE_REVISION) lane-1200 exchange-1200 slice-1200-$(SLICE_REVISION)
 
-handoff-reports: $(addprefix signoff-current-,$(LEVELS))
+handoff-reports: $(addprefix signoff-current-,$(SIGNOFF_CONFIGS))
 	@for run in $(HANDOFF_RUNS); do \
 	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
 	  mkdir -p $$target; cp $$source/report.json $$target/; cp $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
@@ -240,50 +260,20 @@ handoff-reports: $(addprefix signoff-current-,$(LEVELS))
 	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports, $$(find $(HANDOFF) -type f | wc -l) files listed in SHA256SUMS"
 
 # Worst setup path of each class at a level's stage (CLASS_STAGE), on the
-# database as it is: the report may time a layout at another grade's period,
-# so it never rebuilds one
+# database as it is, timed at CORE_PERIOD_PS: the report may time a layout at
+# the other grade's period, so it never rebuilds one
 CLASS_STAGE ?= place
 
 define class_rules
 classes-$(1):
 	@test -s $(call pnr_dir,$(1))/$$(CLASS_STAGE).odb || { echo "classes: no $(call pnr_dir,$(1))/$$(CLASS_STAGE).odb; build it first"; exit 1; }
-	$(call pnr_env,$(1)) PNR_CLASS_STAGE=$$(CLASS_STAGE) $$(PNR_STAGE_RUN) flow/common/path_classes.tcl 2>&1 \
+	$(call pnr_env,$(1)) CORE_PERIOD_PS=$$(CORE_PERIOD_PS) PNR_CLASS_STAGE=$$(CLASS_STAGE) $$(PNR_STAGE_RUN) flow/common/path_classes.tcl 2>&1 \
 	  | tee $(call pnr_dir,$(1))/logs/classes_$$(CLASS_STAGE).log | grep 'classes:'
 	@test -s $(call pnr_dir,$(1))/reports/path_classes_$$(CLASS_STAGE)_$$(CORE_PERIOD_PS).txt
 
 .PHONY: classes-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call class_rules,$(level))))
-
-# The 1.2 GHz grade's starting point: every level placed at 833 ps in a
-# folder of its own, the slice on the main line's routed partitions, with the
-# worst path of each class, and flat timing of the main line at 833 ps
-GRADE_1200_BUILD := $(BUILD)/grade-1200
-GRADE_1200_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_1200_BUILD) BLOCK_BUILD=$(BUILD) CORE_PERIOD_PS=833
-
-grade-1200-place: abstract-lane abstract-exchange
-	$(GRADE_1200_MAKE) place-lane place-exchange
-	$(GRADE_1200_MAKE) classes-lane classes-exchange
-	$(GRADE_1200_MAKE) SLICE_REVISION=base place-slice
-	$(GRADE_1200_MAKE) SLICE_REVISION=base classes-slice
-	$(GRADE_1200_MAKE) SLICE_REVISION=reduced place-slice
-	$(GRADE_1200_MAKE) SLICE_REVISION=reduced classes-slice
-
-# Both revisions run, and the target fails if either does
-grade-1200-flat-timing:
-	@status=0; \
-	$(MAKE) --no-print-directory SLICE_REVISION=base CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_base check-flat-timing || status=1; \
-	$(MAKE) --no-print-directory SLICE_REVISION=reduced CORE_PERIOD_PS=833 FLAT_DIR=$(CHECKS_DIR)/flat_833_reduced check-flat-timing || status=1; \
-	exit $$status
-
-# Early sign-off of the grade's configurations on those placements
-grade-1200-early:
-	signoff run signoff/lane-1200.toml --early $(GRADE_1200_BUILD)/lane/pnr/place.def --out $(BUILD)/signoff-early/lane-1200
-	signoff run signoff/exchange-1200.toml --early $(GRADE_1200_BUILD)/exchange/pnr/place.def --out $(BUILD)/signoff-early/exchange-1200
-	signoff run signoff/slice-1200.toml -D revision=base --early $(GRADE_1200_BUILD)/slice-base/pnr/place.def --out $(BUILD)/signoff-early/slice-1200-base
-	signoff run signoff/slice-1200.toml -D revision=reduced --early $(GRADE_1200_BUILD)/slice-reduced/pnr/place.def --out $(BUILD)/signoff-early/slice-1200-reduced
-
-.PHONY: grade-1200-place grade-1200-early grade-1200-flat-timing
 
 # Pictures in the documents: the partitions at 900 pixels across, and the
 # slice's small pictures of both revisions
@@ -301,7 +291,7 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
-CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane ci-equiv-lane early-lane early-exchange early-slice floorplan-check \
+CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane ci-equiv-lane early-lane early-exchange early-slice early-lane-1200 early-exchange-1200 early-slice-1200 floorplan-check \
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
@@ -310,8 +300,6 @@ ci-function:
 
 # The 1.2 GHz grade's configurations write folders of their own, so that they
 # never empty a whole run's
-GRADE_1200_CONFIGS := lane-1200 exchange-1200 slice-1200
-
 ci-grade-1200:
 	signoff run signoff/lane-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/lane-1200
 	signoff run signoff/exchange-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/exchange-1200

@@ -125,12 +125,13 @@ check-reset-bad: $(RTL_MODELS)
 
 # Handshake to bank write latency, on the bench's sustained run
 
-LATENCY_TEST := +test=workload +period_ns=0.941
+# The bench's sustained run at each grade's core period
+LATENCY_CASES := $(foreach period,$(GRADE_PERIODS),--case workload_$(period)='+test=workload +period_ns=0.$(period)')
 
 # $(call latency,RTL_FILES,WORK_DIR)
 latency = $(PYTHON) $(CHECK_SCRIPTS)/sim_check.py --name latency --work $(2) \
   --sim "$(call sim_run,latency_tb,$(RTL_MODELS),)" \
-  $(addprefix --file ,$(1) $(call bench_field,files) $(CHECK_SCRIPTS)/latency_tb.sv) --case workload='$(LATENCY_TEST)'
+  $(addprefix --file ,$(1) $(call bench_field,files) $(CHECK_SCRIPTS)/latency_tb.sv) $(LATENCY_CASES)
 
 check-latency: $(RTL_MODELS)
 	$(call latency,$(call rtl_files,slice),$(CHECKS_DIR)/latency)
@@ -206,7 +207,7 @@ check-vt-bad:
 # Flat timing across the hierarchy, on the sign-off runs' final netlists and parasitics
 
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLAT_DIR ?= $(CHECKS_DIR)/flat
+FLAT_DIR ?= $(CHECKS_DIR)/flat/$(SLICE_REVISION)
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 flat_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -221,21 +222,24 @@ flat_block_spefs = $(foreach lane,xi xq yi yq,u_lane_$(lane) $(call signoff_spef
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(3) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_NETLISTS="$(4)" \
   FLAT_SDC="$(5)" FLAT_SPEF_TOP="$(6)" FLAT_SPEF_BLOCKS="$(7)" $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/flat_timing.tcl
 
+# Both grades' periods, each mode, setup at SS and hold at FF
+FLAT_PERIODS := $(GRADE_PERIODS)
+
 check-flat-timing:
 	@missing=0; for netlist in $(FLAT_NETLISTS); do \
 	  if [ ! -s $$netlist ]; then echo "timing: FAIL no routed netlist $$netlist, run the level's whole sign-off first"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "timing: FAIL flat timing could not run"; exit 1; fi
-	@mkdir -p $(FLAT_DIR)
+	@mkdir -p $(addprefix $(FLAT_DIR)/,$(FLAT_PERIODS))
 	@failed=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-	  echo "timing: $(mode) at $(corner)"; \
-	  status=0; $(call flat_timing,$(mode),$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.$(mode).sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner))) \
-	    > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 || status=$$?; \
-	  grep '^timing: ' $(FLAT_DIR)/$(mode)_$(corner).log || true; \
-	  if [ $$status -ne 0 ] || ! tail -1 $(FLAT_DIR)/$(mode)_$(corner).log | grep -q '^timing: PASS'; then failed=$$((failed + 1)); fi;)) \
-	if [ $$failed -ne 0 ]; then echo "timing: FAIL flat timing, $$failed of 4 sessions failed, logs in $(FLAT_DIR)"; exit 1; fi; \
-	echo "timing: PASS flat timing, setup and hold in both modes at SS and FF"
+	$(foreach period,$(FLAT_PERIODS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  echo "timing: $(SLICE_REVISION) at $(period) ps, $(mode) at $(corner)"; \
+	  status=0; CORE_PERIOD_PS=$(period) $(call flat_timing,$(mode),$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.$(mode).sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner))) \
+	    > $(FLAT_DIR)/$(period)/$(mode)_$(corner).log 2>&1 || status=$$?; \
+	  grep '^timing: ' $(FLAT_DIR)/$(period)/$(mode)_$(corner).log || true; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(FLAT_DIR)/$(period)/$(mode)_$(corner).log | grep -q '^timing: PASS'; then failed=$$((failed + 1)); fi;))) \
+	if [ $$failed -ne 0 ]; then echo "timing: FAIL flat timing of $(SLICE_REVISION), $$failed of $(words $(FLAT_PERIODS) $(FLAT_PERIODS) $(FLAT_PERIODS) $(FLAT_PERIODS)) sessions failed, logs in $(FLAT_DIR)"; exit 1; fi; \
+	echo "timing: PASS flat timing of $(SLICE_REVISION), setup and hold in both modes at SS and FF at $(FLAT_PERIODS) ps"
 
 # The check must fail on a pair of small blocks whose clock is far too fast
 FLAT_BAD_DIR := $(CHECK_CASES)
@@ -261,18 +265,18 @@ check-clock-skew:
 	  if [ ! -s $$netlist ]; then echo "skew: FAIL no routed netlist $$netlist, run the level's whole sign-off first"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "skew: FAIL clock skew could not run"; exit 1; fi
-	@mkdir -p $(CHECKS_DIR)/skew
+	@mkdir -p $(CHECKS_DIR)/skew/$(SLICE_REVISION)
 	@failed=0; \
-	$(foreach corner,$(CLOCK_SKEW_CORNERS), \
-	  echo "skew: func at $(corner)"; \
-	  status=0; \
-	  $(call clock_skew,$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.func.sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner)),pclk) \
-	    2>&1 | tee $(CHECKS_DIR)/skew/func_$(corner).log | grep --line-buffered '^skew: ' || status=$$?; \
-	  if [ $$status -ne 0 ] || ! tail -1 $(CHECKS_DIR)/skew/func_$(corner).log | grep -q '^skew: PASS'; then \
-	    echo "skew: FAIL func $(corner), exit $$status, log in $(CHECKS_DIR)/skew/func_$(corner).log"; failed=$$((failed + 1)); \
-	  fi;) \
-	if [ $$failed -ne 0 ]; then echo "skew: FAIL clock skew, $$failed of $(words $(CLOCK_SKEW_CORNERS)) sessions failed"; exit 1; fi; \
-	echo "skew: PASS clock skew, group means within $(CLOCK_SKEW_LIMIT) ps at $(CLOCK_SKEW_CORNERS)"
+	$(foreach period,$(GRADE_PERIODS),$(foreach corner,$(CLOCK_SKEW_CORNERS), \
+	  echo "skew: $(SLICE_REVISION) func at $(period) ps at $(corner)"; \
+	  log=$(CHECKS_DIR)/skew/$(SLICE_REVISION)/func_$(period)_$(corner).log; status=0; \
+	  CORE_PERIOD_PS=$(period) $(call clock_skew,$(corner),dmp_slice,$(FLAT_NETLISTS),constraints/slice.func.sdc,$(call signoff_spef,slice,$(corner)),$(call flat_block_spefs,$(corner)),pclk) \
+	    2>&1 | tee $$log | grep --line-buffered '^skew: ' || status=$$?; \
+	  if [ $$status -ne 0 ] || ! tail -1 $$log | grep -q '^skew: PASS'; then \
+	    echo "skew: FAIL func at $(period) ps at $(corner), exit $$status, log in $$log"; failed=$$((failed + 1)); \
+	  fi;)) \
+	if [ $$failed -ne 0 ]; then echo "skew: FAIL clock skew of $(SLICE_REVISION), $$failed sessions failed"; exit 1; fi; \
+	echo "skew: PASS clock skew of $(SLICE_REVISION), group means within $(CLOCK_SKEW_LIMIT) ps at $(CLOCK_SKEW_CORNERS) at $(GRADE_PERIODS) ps"
 
 # The check must fail on a pair of small blocks, one of them behind three delay cells
 check-clock-skew-bad:

@@ -2,7 +2,8 @@
 #
 # The LEF and the parasitics are written in a session of their own, each
 # corner's timing view in a session that has loaded that corner alone, and
-# each mode's constraints in a session with every corner loaded.
+# each mode's constraints at one grade's period in a session with every
+# corner loaded.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -37,8 +38,8 @@ if {$view eq "lef"} {
   set ::clock_tree_built 1
   read_sdc $::env(PNR_MODE_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp -digits 4 $view_dir/$level.$view.sdc
-  log_step "$level constraints of mode $view written for corners $corners"
+  write_sdc -no_timestamp -digits 4 $view_dir/$level.$view.$::env(CORE_PERIOD_PS)ps.sdc
+  log_step "$level constraints of mode $view at $::env(CORE_PERIOD_PS) ps written for corners $corners"
 } else {
   # Time the wires of the LEF session's extraction
   source $platform_dir/setRC.tcl
