@@ -189,7 +189,7 @@ proc inside {inst box} {
     && [um [$cell yMin]] >= $y0 - 0.001 && [um [$cell yMax]] <= $y1 + 0.001}]
 }
 if {[info exists partitions]} {
-  foreach {region patterns} [list $lane_channel $channel_registers $sequencer_region $sequencer_cells $north_east_region $north_east_cells] {
+  foreach {region patterns} [list $lane_channel $channel_registers $sequencer_region $sequencer_cells $north_east_region $north_east_cells $east_region $east_registers] {
     set count 0
     set outside 0
     foreach inst [$block getInsts] {

@@ -27,6 +27,12 @@ if {$stage eq "finish" && [file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+# The port budgets count from the mean clock arrival, so read the constraints
+# again on these wires, as the flow does after each extraction
+if {$::clock_tree_built} {
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # Registers and macros: the kit's SRAMs and register files, and at the top the partitions
 set macros {}

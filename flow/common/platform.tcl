@@ -24,6 +24,10 @@ proc corner_libs {corner} {
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
+
+# Rounds of repair on extracted wires: a second one runs only where the
+# first round's extraction still shows a miss
+set eco_rounds 2
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # Cells kept out of synthesis results and repair

@@ -94,11 +94,29 @@ proc repair_routed {} {
   }
   detailed_placement
   global_route -end_incremental
+  route_eco_changes
+  extract_and_report eco
+
+  # The first round's slew buffers and moved cells are timed on estimates
+  # until they are routed; a miss that the new extraction shows takes one more
+  # round of setup and hold repair on it
+  for {set round 2} {$round <= $::eco_rounds && ![timing_met]} {incr round} {
+    log_step "eco: round $round of repair on extracted wires"
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::eco_setup_margin
+    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
+    detailed_placement
+    global_route -end_incremental
+    route_eco_changes
+    extract_and_report eco
+  }
+}
+
+proc route_eco_changes {} {
   detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
   for {set round 1} {$round <= 3 && [reroute_violations $::out_dir/reports/eco_drc.rpt] > 0} {incr round} {
     log_step "eco: round $round of routing again where violations were left"
   }
-  extract_and_report eco
 }
 
 # Take the wires off the signal nets of a violation report and route them

@@ -31,6 +31,7 @@ proc fence_cells {name box patterns} {
 fence_cells lane_channel $lane_channel $channel_registers
 fence_cells sequencer $sequencer_region $sequencer_cells
 fence_cells north_east $north_east_region $north_east_cells
+fence_cells east $east_region $east_registers
 
 # Keep the south band free of logic: an exclusive region whose only members
 # are its taps. The reduced revision has no band.

@@ -42,10 +42,16 @@ set block_halo 1.0
 # the lane rows, near the equalizer pins and the lanes' control pins.
 set lane_channel {79.488 17.472 89.424 148.608}
 set sequencer_region {41.04 77.952 78.84 88.128}
-set north_east_region {173.664 116.032 325.728 152.55}
+# The feedthrough's second stage stands in a strip along the east edge beside
+# the ft_out pins, and the rest of the top's logic west of it. Spread over
+# the whole north-east region, a second-stage register 150 um from its pin
+# left ft_stage2_q to ft_out -9.9 ps at 833 ps in the reduced revision.
+set north_east_region {173.664 116.032 307.152 152.55}
+set east_region {307.152 116.032 325.728 152.55}
 set channel_registers {ft_stage1_q*}
 set sequencer_cells {u_sequencer.*}
-set north_east_cells {ft_stage2_q* u_tables.* u_status_counters.* u_status_cdc.* u_apb_regs.* u_cfg_cdc.* u_core_reset.* u_apb_reset.*}
+set north_east_cells {u_tables.* u_status_counters.* u_status_cdc.* u_apb_regs.* u_cfg_cdc.* u_core_reset.* u_apb_reset.*}
+set east_registers {ft_stage2_q*}
 
 # Routing and pins
 set min_routing_layer M2
