@@ -88,6 +88,12 @@ set m7_exchange_pitch 4.32
 set mesh_pitch 20.0
 set mesh_width 1.6
 
+# M8 runs at half the mesh pitch. At 833 ps the drop peaked at 16.6 mV
+# (2.37%) on VSS in the west strip and the lane channel, whose current
+# crosses 40 um of M8 from the nearest ground bumps; M8 carries no signal
+# here, so its straps double at no cost to routing.
+set m8_pitch 10.0
+
 # Supply pins of the hand-off abstract, in pieces of half the mesh pitch
 set supply_pin_layer M9
 set abstract_pin_piece 10.0
