@@ -198,7 +198,8 @@ signoff:
 	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-1200-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice-1200' \
 	  'signoff-slice-1200-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice-1200' \
-	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing')
+	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing \
+	    && $(SIGNOFF_MAKE) SLICE_REVISION=base floorplan-check-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced floorplan-check-slice')
 	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
 	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
