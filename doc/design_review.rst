@@ -236,7 +236,9 @@ Review of the 1.2 GHz grade
 
 The plan for a 1.2 GHz grade, one layout per level closed at 833 ps and
 signed off at both grades on the same files, was read before its work
-started, and five faults were fixed in the plan.
+started, and five faults were fixed in the plan (G1 to G5). A read of the
+landed starting point against the grade's limits found two more (G6 and
+G7), and the closure found one more in the floorplan (G8).
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,35 @@ started, and five faults were fixed in the plan.
      - A release is rebuilt and signed off from its own commit with the
        limits that it carries.
      - The README's release table names each release's commit.
+   * - G6
+     - Sign-off holds the registers on port paths within 5% of the period of
+       their mean. The reduced revision's arrivals spread to 45.9 ps at SS,
+       inside 47.05 ps at 941 ps but over 41.65 ps at 833 ps, and the plan
+       listed only setup, hold and IR as what changes with the period.
+     - serious
+     - The top's tree is built at 833 ps, and the closure watches the spread
+       in both revisions at both grades.
+     - The clocks check of ``slice-1200-base`` and ``slice-1200-reduced``
+       (41.65 ps) and of ``slice-base`` and ``slice-reduced`` (47.05 ps), and
+       ``make check-clock-skew`` at 941 and 833 ps.
+   * - G7
+     - The base slice read 2.22% of its 2.5% at 941 ps, and 2.22% times
+       1.13 is 2.51%, so the grade's macro power and switching could take
+       the top over its share.
+     - serious
+     - The first whole run at 833 ps measured the drop at the grade's power
+       (2.28% base, 2.37% reduced, at the north-west corner), and the top's
+       M8 straps stand 10 um apart for each rail where they stood 20
+       (specification, Power).
+     - The ir check of ``slice-1200-base`` and ``slice-1200-reduced``.
+   * - G8
+     - The plan put the second feedthrough stage anywhere in the north-east
+       region, 150 um wide. Built at 833 ps, a register at the region's west
+       side drove its ``ft_out`` pin through seven buffers and missed by 9.9
+       ps in the reduced revision, where the study had read -30.4 ps.
+     - serious
+     - The second stage stands in a strip 18.6 um wide beside the ``ft_out``
+       pins (specification, Floorplan of the base revision), and the
+       floorplan check holds every second-stage register inside it.
+     - The slack check of ``slice-1200-reduced``, flat timing at 833 ps, and
+       the floorplan check of both revisions.

@@ -47,9 +47,10 @@ Release 1.2 reads an a priori LLR of -16 as -15 (interface, Decoder a priori
 input), made as a metal ECO of release 1.1's lane. The main line carries the
 change in its RTL and lays the lane out with it. Its outline, pins and spare
 plan are release 1.1's, and its constraints serve the 1.0625 GHz grade and
-the coming 1.2 GHz grade (833 ps), whose port budgets are the same shares of
-the core period. Each release is rebuilt from its own commit, as the README's
-release table gives it.
+the 1.2 GHz grade (833 ps), whose port budgets are the same shares of the
+core period. Release 2.0 builds every level at 833 ps and signs the same
+layouts off at both grades. Each release is rebuilt from its own commit, as
+the README's release table gives it.
 
 Hand-off views
 --------------
@@ -81,9 +82,12 @@ below, and the partitions' files are the same in both revisions.
      - routed netlist, with the partitions as instances at the slice
    * - ``LEVEL.spef``
      - parasitics extracted from the routed layout, for every corner
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the level's constraints in each mode, with every port budget
-       resolved (see Constraints and port budgets)
+   * - ``LEVEL.func.941ps.sdc``, ``LEVEL.shift.941ps.sdc``
+     - the level's constraints in each mode for the 1.0625 GHz grade (core
+       period 941 ps), with every port budget resolved (see Constraints and
+       port budgets)
+   * - ``LEVEL.func.833ps.sdc``, ``LEVEL.shift.833ps.sdc``
+     - the same for the 1.2 GHz grade (core period 833 ps)
    * - ``reports/``
      - sign-off reports
 
@@ -105,8 +109,16 @@ differ in 120 of about 78,600 lines, and each repeated exactly at 4 threads.
 The base slice's three files were equal. The file is now extracted once, in
 the session that writes the LEF with the SS Liberty loaded.
 
-The ``reports/`` folder holds, for the whole sign-off run of each level
-(``lane``, ``exchange`` and ``slice-base`` or ``slice-reduced``), the
+The layouts are one for both grades. Every level is built once, at 833
+ps, and the GDS, LEF, Liberty, netlists and SPEF serve both; only the SDC
+differs. Use the ``941ps`` files for a chip that clocks the slice at 1.0625
+GHz and the ``833ps`` files for one that clocks it at 1.2 GHz. Each file is
+standalone and sets its own clock period.
+
+The ``reports/`` folder holds, for the whole sign-off run of each level at
+each grade (``lane``, ``exchange`` and ``slice-base`` or ``slice-reduced``
+at 941 ps, and ``lane-1200``, ``exchange-1200`` and ``slice-1200-base`` or
+``slice-1200-reduced`` at 833 ps), the
 sign-off report ``report.json``, the IR logs ``VDD.log`` and ``VSS.log``,
 and the setup and hold reports of every mode and corner
 (``func_SS_setup.rpt``, ``shift_FF_hold.rpt`` and so on). The runs tables
@@ -118,8 +130,10 @@ file alone on the level's hand-off netlist and SS parasitics. The file must
 hold SDC commands only and raise no warning when it is read.
 
 ``make signoff`` rebuilds every level to GDS with its views, runs the whole
-sign-off of the lane, the exchange and both revisions of the slice, runs the
-project's checks and then builds the hand-off as ``make`` does. The log of
+sign-off of the lane, the exchange and both revisions of the slice at both
+grades (eight runs), runs the project's checks, whose flat timing, clock
+skew and latency run at both periods, and then builds the hand-off as
+``make`` does. The log of
 each step is in ``build/logs/``, and ``make signoff RELEASE=1`` applies the
 release bars.
 
@@ -133,8 +147,8 @@ register clock pin whose arrival lies nearest the mean. Before the clock tree
 is built it returns the plain clock. These files can therefore be read only
 where the sign-off command is installed.
 
-The hand-off files ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` source
-nothing. The physical flow's timing session writes them on the routed
+The hand-off files ``LEVEL.MODE.941ps.sdc`` and ``LEVEL.MODE.833ps.sdc``
+source nothing. The physical flow's timing session writes them on the routed
 database, with the slow, typical and fast corners and the extracted
 parasitics loaded, after it has read the constraints with the tree built.
 Every reference is resolved there, so the files hold plain
@@ -158,43 +172,51 @@ and an earlier one takes from hold on its outputs.
 
 The budgets are the specification's (Port budgets), given there as shares of
 the core period for both grades, and the interface document repeats the
-slice's (Ports). The table gives them at 941 ps.
+slice's (Ports). The table gives them at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget in ``func``, in and out
+     - Budget in ``func``, in and out, at 941 ps
+     - At 833 ps
    * - ``eq_valid``, ``eq_sof``, ``eq_data``, ``eq_ready``
      - ``clk``
      - 425.4 ps (45.2%)
+     - 376.6 ps
    * - ``dec_*``
      - ``clk``
      - 375.5 ps (39.9%)
+     - 332.4 ps
    * - ``ft_in``, ``ft_out``
      - ``clk``
      - 470.5 ps (50.0%)
+     - 416.5 ps
    * - ``apb_*``, ``presetn``
      - ``pclk``
+     - 4,000 ps
      - 4,000 ps
    * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - ``clk``
      - 470.5 ps (50.0%)
+     - 416.5 ps
    * - ``scan_in[24]``, ``scan_out[24]``
      - ``pclk``
+     - 4,000 ps
      - 4,000 ps
    * - ``rst_n``
      - none
      - one core period (941 ps) of maximum delay from the port, clock
        latency ignored, no hold check
+     - 833 ps
 
 In the ``shift`` mode every port but ``rst_n``, ``scan_en`` and ``scan_mode``
 has 4,000 ps against its own clock, and ``rst_n`` has a maximum delay of
 4,000 ps. ``scan_en`` and ``scan_mode`` are held at 0 by case analysis in
 ``func`` and at 1 in ``shift``. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. The paths
-between ``clk`` and ``pclk`` are bounded by one core period, 941 ps, with
+between ``clk`` and ``pclk`` are bounded by one core period, 941 or 833 ps, with
 clock latency ignored and no hold check. Sign-off drives every input with a
 ``BUFx4_ASAP7_75t_L`` and loads every output with 5 fF.
 
@@ -329,7 +351,7 @@ Clocks and resets
      - ``func``
      - ``shift``
    * - ``clk``
-     - 941 ps (1.0625 GHz)
+     - 941 ps (1.0625 GHz) or 833 ps (1.2 GHz), by grade
      - 10 ns
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -350,7 +372,7 @@ that it holds for this slice.
      - Minimum length
    * - ``rst_n``
      - the longer of 54 ``clk`` cycles and 5 ``pclk`` cycles, 50.8 ns at
-       941 ps
+       941 ps and 50 ns at 833 ps
    * - ``presetn``
      - 50 ns, that is 5 ``pclk`` cycles
 

@@ -670,7 +670,11 @@ at the west edge: fenced in the north-east region it missed by 54 ps at
 placement (see the runs record of the trial placement). The feedthrough crosses the lanes on M6, which
 the lanes leave to the top, and passes the exchange through the north-east
 region. The first feedthrough stage sits in the channel between the lane
-columns and the second in the north-east region. The decoder pins lie on the
+columns and the second in a strip 18.6 um wide along the east edge beside
+the ``ft_out`` pins, east of the rest of the north-east region. Fenced to
+the whole region, a second-stage register 150 um from its pin missed
+``ft_out`` by 9.9 ps at 833 ps in the reduced revision (runs record "First
+whole build at 833 ps"). The decoder pins lie on the
 east edge beside the exchange, the ``ft_out`` pins on the east edge beside the
 north-east region on M4 and M6, and the equalizer and ``ft_in`` pins on the
 west edge. APB, clocks and resets are on the north edge and scan on the south
@@ -705,7 +709,8 @@ Power
 
 Lanes carry their grid on M1 to M5 with supply pins on M5, and the exchange on
 M1 to M6 with pins on M6. The top adds M5 straps in its own areas, 2.16 um
-apart, straps on M6 and M7 and a mesh on M8 and M9, fed at flip-chip bumps on a 40 um pitch for each rail, aligned to the
+apart, straps on M6 and M7 and a mesh on M8 and M9 (M8 straps 10 um apart
+for each rail, M9 straps 20 um apart), fed at flip-chip bumps on a 40 um pitch for each rail, aligned to the
 north-west corner. The M9 straps of the two rails alternate every 10 um, so a
 VSS bump 20 um from a VDD bump would land on a VDD strap. The VSS bumps lie
 30 um east of the VDD bumps instead (VDD at x = 13.08 + 40k um, VSS at
@@ -734,6 +739,14 @@ first stage sat 3 um of M1 and M2 rail from the nearest strap at the channel's
 north end. The base revision then dropped 2.59% on VSS, over the top's 2.5%.
 With the straps 2.16 um apart the same layout dropped 1.04% in a trial run of
 the sign-off's IR script.
+
+At the 1.2 GHz grade's macro power (4.52 and 6.78 mW) and about 13% more
+switching, the first layouts built at 833 ps dropped 2.28% (base) and 2.37%
+(reduced) on VSS, at the north-west corner. The drop was highest in the
+strip west of lane XI and in the lane channel, whose ground current crosses
+40 um of M8 from the nearest VSS bumps (x = 43 and 83 um). M8 carries no
+signal at the top, so its straps stand 10 um apart for each rail from
+release 2.0, twice as dense as the M9 straps above them.
 
 Spare cells
 -----------
