@@ -470,7 +470,73 @@ bench at their own period.
 At 833 ps a register-to-register path loses 108 ps against 941 ps, and a port
 path the part of it that its smaller budget does not return. The runs record
 "Placement at 833 ps" gives the worst path of each class at each level, which
-is where the grade's closure starts.
+is where the grade's closure started.
+
+The 1.2 GHz grade's closure
+---------------------------
+
+Every level is synthesized, placed, clocked and routed once, with the core
+period at 833 ps, and signed off by both grades' configurations on the same
+files. A layout closed at 833 ps meets 941 ps with the 108 ps of period that
+the longer cycle returns, less what the smaller shares take back from each
+port path. The partitions' constraints, the placement and the trees are the
+same at both grades; only the period and the budgets that follow it change.
+
+Margins that the grade leaves, derived from the budgets above (setup
+uncertainty 28 ps at both grades):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 941 ps
+     - 833 ps
+   * - register to register, one period less uncertainty
+     - 913 ps
+     - 805 ps
+   * - slice input to first register (``eq_*``), after the budget
+     - 487.6 ps
+     - 428.4 ps
+   * - slice input to first register (``dec_*``)
+     - 537.5 ps
+     - 472.6 ps
+   * - ``ft_in`` to the first stage, ``ft_stage2_q`` to ``ft_out``
+     - 442.5 ps
+     - 388.5 ps
+   * - a partition's own part of a register path across its edge (69.1%
+       share)
+     - 262.7 ps
+     - 229.3 ps
+   * - port registers' clock arrivals, from their mean
+     - 47.05 ps
+     - 41.65 ps
+   * - exchange ``core_rst`` to ``dec_ext_frame``, port to port
+     - 187.4 ps
+     - 162.6 ps
+
+Closure, each fix at its cause (runs records "First whole build at 833 ps"
+and "Closure at 833 ps"):
+
+- The lane and the exchange closed when built at 833 ps. The lane's
+  register-to-register paths, which the layout built at 941 ps missed by
+  25.2 ps at 833 ps, keep +37.6 ps; synthesis and repair chose SLVT for
+  4.8% of the lane's cells, inside its utilization band. No Vt swap or
+  sizing beyond the flow's own repair was needed.
+- The top's repair on routed wires adds slew buffers that are timed on
+  estimates until they are routed. Its extraction then read -24.3 ps (base,
+  ``ft_in`` into the first feedthrough stage) and -9.9 ps (reduced). Where
+  the first round leaves a miss, a second round repairs setup and hold on
+  the new extraction and routes the changes; both revisions then met.
+- The second feedthrough stage stands in a strip 18.6 um wide beside the
+  ``ft_out`` pins (Floorplan of the base revision), where the study had read
+  -30.4 ps in the reduced revision.
+- The reduced top's port registers see the clock within 26.9 ps of their
+  mean at SS (30.8 ps in the base), inside 41.65 ps; the tree needed no
+  change beyond the rebuild at 833 ps.
+- The top's M8 straps stand 10 um apart for each rail (Power). The top's
+  drop at the grade's power fell from 2.28% and 2.37% to 1.96% and 1.86%.
+- Hold keeps +6.3 ps at the lane, +9.7 ps at the exchange, +11.8 and
+  +11.6 ps at the top and +8.2 ps flat, at FF, the same at both grades.
 
 Table sets
 ----------

@@ -53,3 +53,11 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 017,exchange,release sign-off PASS (fresh clone),2dd3b4b,+78.6,0,+4.7,0,0,45.5,18081,017-main-line-2.0.rst
 017,slice,release sign-off PASS (fresh clone base),2dd3b4b,+90.9,0,+11.2,0,0,67.5,14289,017-main-line-2.0.rst
 017,slice,release sign-off PASS (fresh clone reduced),2dd3b4b,+39.3,0,+10.7,0,0,73.8,16086,017-main-line-2.0.rst
+019,lane,first whole sign-off at 833 ps (lane-1200),100da22,+37.6,0,+6.3,,0,51.8,9172,019-first-build-833.rst
+019,exchange,first whole sign-off at 833 ps (exchange-1200),100da22,+27.7,0,+9.7,,0,45.7,18422,019-first-build-833.rst
+019,slice,first whole sign-off at 833 ps (slice-1200-base),100da22,-15.8,-15.8,+11.8,,0,67.5,14824,019-first-build-833.rst
+019,slice,first whole sign-off at 833 ps (slice-1200-reduced),100da22,+5.7,0,+11.3,,0,73.6,15158,019-first-build-833.rst
+020,lane,recorded sign-off PASS at 833 ps (lane-1200),789c89d,+37.6,0,+6.3,,0,51.8,9172,020-closure-833.rst
+020,exchange,recorded sign-off PASS at 833 ps (exchange-1200),789c89d,+27.7,0,+9.7,,0,45.7,18422,020-closure-833.rst
+020,slice,recorded sign-off PASS at 833 ps (slice-1200-base),789c89d,+7.7,0,+11.8,,0,67.7,15603,020-closure-833.rst
+020,slice,recorded sign-off PASS at 833 ps (slice-1200-reduced),789c89d,+11.8,0,+11.6,,0,73.7,15832,020-closure-833.rst
