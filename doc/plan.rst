@@ -11,9 +11,9 @@ demapped again with them, and the new extrinsic LLRs go to the decoder as well.
 
 The block is built in ASAP7 with LVT and SLVT cells (SLVT at most 35% of
 cells). It closes at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and hold is
-also checked at FF. A 1.2 GHz grade for a 150 GBd carrier signs off the same
-layouts at 833 ps, which the grade's closure reaches in a later release (see
-Port budgets). The ports, registers and their outcomes are given in the
+also checked at FF. From release 2.0 every level is built at 833 ps, and a
+1.2 GHz grade for a 150 GBd carrier signs off the same layouts at 833 ps
+(see Port budgets and The 1.2 GHz grade's closure). The ports, registers and their outcomes are given in the
 interface specification. The arithmetic of the demapper follows the max-log
 approximation of the log-likelihood ratio described in the reference thesis
 *Digital demodulator architecture* (UFRJ, 2008), chapter on soft-decision
