@@ -338,13 +338,14 @@ identity = $(PYTHON) $(CHECK_SCRIPTS)/gds_identity.py check --base $(1) --reduce
 check-identity:
 	$(call tool_check,identity,$(call identity,$(IDENTITY_BASE),$(IDENTITY_REDUCED)),$(CHECKS_DIR)/identity/check.log)
 
-# The check must fail on a copy of the base GDS with one 0.1 um box on M2 in the lane, on a spot clear of M2
+# The check must fail on a copy of the base GDS with one 0.1 um box on M2 in the
+# lane, over the store SRAM u_sram_lo, whose obstruction keeps the router off M2 there
 IDENTITY_BAD := $(CHECKS_DIR)/identity_bad/slice_base_box.gds
 
 check-identity-bad:
 	@mkdir -p $(dir $(IDENTITY_BAD))
 	$(PYTHON) $(CHECK_SCRIPTS)/gds_identity.py add-box --gds $(IDENTITY_BASE) --cell dmp_lane --layer 20/0 \
-	  --x 36.346 --y 28.435 --size 0.1 --out $(IDENTITY_BAD)
+	  --x 4.7 --y 22.0 --size 0.1 --out $(IDENTITY_BAD)
 	$(call expect_failure,$@,$(call identity,$(IDENTITY_BASE),$(IDENTITY_BAD)),$(CHECKS_DIR)/identity_bad/check.log,identity: FAIL dmp_lane .*layer 20/0 differs)
 
 .PHONY: check-identity check-identity-bad
