@@ -234,8 +234,18 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@$(foreach level,$(LEVELS),for file in $(call handoff_files,$(level)); do \
 	  name=$$(basename $$file); cp $$file $(HANDOFF)/$$(echo $$name | sed 's/^finish/$(call level_top,$(level))/'); \
 	done;)
-	$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach period,$(GRADE_PERIODS),$(call handoff_sdc_check,$(level),$(mode),$(period))
-	)))
+	$(call handoff_sdc_check,lane,func,941)
+	$(call handoff_sdc_check,lane,func,833)
+	$(call handoff_sdc_check,lane,shift,941)
+	$(call handoff_sdc_check,lane,shift,833)
+	$(call handoff_sdc_check,exchange,func,941)
+	$(call handoff_sdc_check,exchange,func,833)
+	$(call handoff_sdc_check,exchange,shift,941)
+	$(call handoff_sdc_check,exchange,shift,833)
+	$(call handoff_sdc_check,slice,func,941)
+	$(call handoff_sdc_check,slice,func,833)
+	$(call handoff_sdc_check,slice,shift,941)
+	$(call handoff_sdc_check,slice,shift,833)
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), listed with their checksums in SHA256SUMS"
 
