@@ -435,9 +435,10 @@ registers to within 5 ps of the mean at its own registers, or as near as one
 buffer can (specification, Clock trees).
 
 Sign-off measured the clocks below in the whole sign-off runs of runs record
-"Release 1.0". The mean arrival is at the level's
-registers, and port skew is the largest distance of a register on a port
-path from that mean, held to 5% of the period in ``func`` (47.05 ps).
+"Closure at 833 ps", on the layouts of release 2.0; the clocks read the same
+at both grades. The mean arrival is at the level's registers, and port skew
+is the largest distance of a register on a port path from that mean, held
+to 5% of the period in ``func`` (47.05 ps at 941 ps, 41.65 ps at 833 ps).
 
 .. list-table::
    :header-rows: 1
@@ -448,36 +449,36 @@ path from that mean, held to 5% of the period in ``func`` (47.05 ps).
      - Slice, base
      - Slice, reduced
    * - mean arrival of ``clk``, SS / TT / FF
-     - 147.4 / 110.3 / 89.2 ps
-     - 206.2 / 152.3 / 122.2 ps
-     - 348.3 / 262.3 / 212.5 ps
-     - 343.3 / 256.0 / 206.2 ps
+     - 149.4 / 112.1 / 91.0 ps
+     - 200.4 / 148.2 / 118.8 ps
+     - 343.1 / 255.3 / 205.6 ps
+     - 355.9 / 265.9 / 214.3 ps
    * - mean arrival of ``pclk``, SS / TT / FF
      -
      -
-     - 121.4 / 89.7 / 72.5 ps
-     - 126.6 / 94.2 / 76.4 ps
+     - 106.6 / 81.6 / 67.2 ps
+     - 108.2 / 83.7 / 69.4 ps
    * - clock skew (``clock_skew_ns``)
-     - 19.1 ps
-     - 20.1 ps
-     - 33.9 ps
-     - 36.1 ps
+     - 11.7 ps
+     - 20.2 ps
+     - 49.9 ps
+     - 38.5 ps
    * - port skew of ``clk``, worst corner
-     - 12.5 ps
-     - 13.3 ps
-     - 20.8 ps
-     - 18.4 ps
+     - 2.9 ps
+     - 9.8 ps
+     - 30.8 ps
+     - 26.9 ps
    * - clock pin slew at TT (limit 60 ps)
-     - 24.5 ps
-     - 24.0 ps
-     - 23.0 ps
-     - 22.3 ps
+     - 26.7 ps
+     - 29.6 ps
+     - 37.8 ps
+     - 35.2 ps
 
 On the flat slice, the project's clock skew check found the mean arrivals of
-``clk`` at the top's registers and at each partition copy within 11.4 ps of
-each other at SS and 12.0 ps at FF in the base revision, and within 17.2 ps
-and 6.0 ps in the reduced one, against a limit of 25 ps (runs record
-"Release 1.0").
+``clk`` at the top's registers and at each partition copy within 14.3 ps of
+each other at SS and 16.5 ps at FF in the base revision, and within 15.7 ps
+and 12.5 ps in the reduced one, against a limit of 25 ps (runs record
+"Closure at 833 ps").
 
 Power
 -----
@@ -522,36 +523,43 @@ the top and 0.5% inside each partition, and the locked sign-off limits hold
 each level to its share. The partitions are measured with ideal supplies at
 their own pins, and the slice with its partitions drawing current at their
 pins and with its supply at the bump points. The figures below come from the
-whole sign-off runs of runs record "Release 1.0", with power
-taken at the typical corner on the workload run.
+whole sign-off runs of runs record "Closure at 833 ps" on the layouts of
+release 2.0, at each grade, with power taken at the typical corner on the
+workload run. The 1.2 GHz grade's limits take the macro power at 941/833
+times the specification's.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - IR limit
-     - Worst drop
-     - Power at the workload
+     - Worst drop, 941 ps
+     - Worst drop, 833 ps
+     - Power at the workload, 941 / 833 ps
    * - lane
      - 0.5%
-     - 0.19% (``VSS``, 1.3 mV)
-     - 20.3 mW
+     - 0.24% (``VDD``, 1.70 mV)
+     - 0.27% (``VDD``, 1.92 mV)
+     - 20.4 / 22.9 mW
    * - exchange
      - 0.5%
-     - 0.31% (``VDD``, 2.16 mV)
-     - 105.5 mW
+     - 0.31% (``VDD``, 2.20 mV)
+     - 0.35% (``VDD``, 2.48 mV)
+     - 105.4 / 118.9 mW
    * - slice, base
      - 2.5%
-     - 1.99% (``VSS``, 14.0 mV)
-     - 201.7 mW
+     - 1.74% (``VSS``, 12.2 mV)
+     - 1.96% (``VSS``, 13.7 mV)
+     - 204.1 / 229.7 mW
    * - slice, reduced
      - 2.5%
-     - 2.09% (``VSS``, 14.6 mV)
-     - 202.1 mW
+     - 1.62% (``VDD``, 11.4 mV)
+     - 1.86% (``VDD``, 13.1 mV)
+     - 204.2 / 229.9 mW
 
-The slice's power counts each partition copy with the power of its own run.
-The worst drops at the top and inside the exchange add up to at most 2.40%,
-in the reduced revision.
+The slice's power counts each partition copy with the power of its own run
+at the same grade. The worst drops at the top and inside the exchange add up
+to at most 2.31%, in the base revision at 833 ps.
 
 Supply pins of the abstracts
 ----------------------------
@@ -647,9 +655,10 @@ figure that touches them.
 Estimates
 ---------
 
-The figures below come from the whole sign-off runs of runs record "Release
-1.0", and the flat figures from the project's flat timing
-check on the same layouts. All of them are estimates.
+The figures below come from the whole sign-off runs of runs record
+"Closure at 833 ps" on the layouts of release 2.0, and the flat figures from
+the project's flat timing check on the same layouts. All of them are
+estimates. Hold reads the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -659,29 +668,38 @@ check on the same layouts. All of them are estimates.
      - Exchange
      - Slice, base
      - Slice, reduced
-   * - worst setup slack at SS
-     - +69.6 ps
-     - +72.3 ps
-     - +26.1 ps
-     - +34.5 ps
+   * - worst setup slack at SS, 941 ps
+     - +106.4 ps
+     - +67.8 ps
+     - +61.7 ps
+     - +76.7 ps
+   * - worst setup slack at SS, 833 ps
+     - +37.6 ps
+     - +27.7 ps
+     - +7.7 ps
+     - +11.8 ps
    * - worst hold slack at FF
-     - +3.7 ps
-     - +5.4 ps
-     - +6.2 ps
-     - +11.5 ps
-   * - flat setup at SS / hold at FF
+     - +6.3 ps
+     - +9.7 ps
+     - +11.8 ps
+     - +11.6 ps
+   * - flat setup at SS, 941 / 833 ps
      -
      -
-     - +21.5 / +4.1 ps
-     - +38.3 / +4.1 ps
+     - +60.3 / +6.3 ps
+     - +70.2 / +5.3 ps
+   * - flat hold at FF
+     -
+     -
+     - +8.2 ps
+     - +8.2 ps
 
 Every timing figure that touches the SRAM or the register file rests on
 their typical views. The slice's timing is read through the partitions'
 timing views, which carry those views too. Power and IR drop rest on the
 macros' typical views and on the locked macro power of 4 mW for each SRAM
-and 6 mW for each register file, which sign-off adds to what their Liberty
-views give, so every level is judged at 7.0 mW for each SRAM and 11.9 mW for
-each register file. The workload's activity comes from a run without cell
+and 6 mW for each register file (4.52 and 6.78 mW at the 1.2 GHz grade),
+which sign-off adds to what their Liberty views give. The workload's activity comes from a run without cell
 delays, so glitch power is left out.
 
 Test
