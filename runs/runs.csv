@@ -61,3 +61,8 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 020,exchange,recorded sign-off PASS at 833 ps (exchange-1200),789c89d,+27.7,0,+9.7,,0,45.7,18422,020-closure-833.rst
 020,slice,recorded sign-off PASS at 833 ps (slice-1200-base),789c89d,+7.7,0,+11.8,,0,67.7,15603,020-closure-833.rst
 020,slice,recorded sign-off PASS at 833 ps (slice-1200-reduced),789c89d,+11.8,0,+11.6,,0,73.7,15832,020-closure-833.rst
+021,lane,release sign-off FAIL at make checks (fresh clone; all eight runs PASS),789c89d,+37.6,0,+6.3,,0,51.8,9172,021-release-2.0.rst
+021,lane,release sign-off PASS (fresh clone; lane-1200),d174e0b,+37.6,0,+6.3,,0,51.8,9172,021-release-2.0.rst
+021,exchange,release sign-off PASS (fresh clone; exchange-1200),d174e0b,+27.7,0,+9.7,,0,45.7,18422,021-release-2.0.rst
+021,slice,release sign-off PASS (fresh clone; slice-1200-base),d174e0b,+7.7,0,+11.8,,0,67.7,15603,021-release-2.0.rst
+021,slice,release sign-off PASS (fresh clone; slice-1200-reduced),d174e0b,+11.8,0,+11.6,,0,73.7,15832,021-release-2.0.rst

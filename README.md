@@ -25,7 +25,7 @@ in [doc/integration.rst](doc/integration.rst).
 | 1.0 | bfa7f31 | the slice in both revisions, signed off | runs "Release 1.0" |
 | 1.1 | a85290b | 1.0 with spare cells in every level | runs "Release 1.1" |
 | 1.2 | 40ab731 | 1.1 with an a priori LLR of -16 read as -15, as a metal-only ECO of the lane | runs "Release 1.2" |
-| 2.0 | 789c89d | one layout per level built at 833 ps and signed off at 941 and 833 ps, with the -16 rule in the RTL | runs "Release 2.0" |
+| 2.0 | d174e0b | one layout per level built at 833 ps and signed off at 941 and 833 ps, with the -16 rule in the RTL | runs "Release 2.0" |
 
 Each release is rebuilt and signed off from its own commit, with the locked
 limits that the commit carries: `git checkout COMMIT`, then
@@ -52,10 +52,13 @@ closure). Against release 1.2:
   wires leaves a miss, the feedthrough's second stage stands in a strip
   beside the `ft_out` pins, and the top's M8 straps are twice as dense.
 
-A fresh clone of 789c89d ran `make signoff RELEASE=1` (runs record
-"Release 2.0"). The figures below are of the whole runs with `--record` on
-the same layouts in the working tree (runs record "Closure at 833 ps"),
-which the release run repeated.
+A fresh clone of d174e0b ran `make signoff RELEASE=1` in 81 minutes: all
+eight configurations ended SIGNOFF PASS with the release bars, `make checks`
+passed 23 of 23 with flat timing, clock skew and latency at both periods,
+the reduced revision's checks and both floorplan checks passed, and every
+GDS equalled the working tree's (runs record "Release 2.0"). The figures
+below are the recorded runs' on the same layouts (runs record "Closure at
+833 ps"), which the release run repeated to the last digit.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -98,13 +101,14 @@ enters neither.
 
 ### Closed
 
-- All eight configurations pass sign-off, with nothing open
-  ([signoff/pending](signoff/pending) is empty), in whole runs with
-  `--record` on the layouts of 789c89d, and `make checks` passes with flat
-  timing, clock skew and latency run at both grades.
+- All eight configurations pass sign-off with the release bars from a
+  fresh clone of d174e0b, with nothing open
+  ([signoff/pending](signoff/pending) is empty), and `make checks` passes
+  with flat timing, clock skew and latency run at both grades.
 - The hand-off carries both revisions' GDS, LEF, Liberty, netlists and
   SPEF, the sign-off reports of both grades, and SDC by mode for each grade
-  (`LEVEL.MODE.941ps.sdc`, `LEVEL.MODE.833ps.sdc`).
+  (`LEVEL.MODE.941ps.sdc`, `LEVEL.MODE.833ps.sdc`), with their checksums
+  in runs record "Release 2.0".
 
 ### Open
 
