@@ -92,6 +92,10 @@ ps"), and every GDS equalled the working tree's. Step times: layouts 38,
 66 and 539 s; partition runs 1,852 to 2,046 s; slice runs 2,356 to 2,471
 s; checks 1,879 s; hand-off 284 s.
 
+CI (``bash .ci/run`` with an empty ``HOME``) in a clean clone of 42c8711,
+alone on the machine, passed 24 of 24 steps in 16.6 minutes (995 s); beside
+the release run it had taken 21.7 minutes on d174e0b, also passing.
+
 The hand-off step read each of the 24 SDC files (three levels, two modes,
 two grades, two revisions) alone on its level's hand-off netlist and SS
 parasitics, and all passed. Its files and their checksums (the first 16
