@@ -39,8 +39,9 @@ switch $level {
 
 # Keep to flops that have a scan twin, since the physical flow swaps DFFHQN for
 # SDFH, and no scan flop has a Q output, a falling edge or an asynchronous reset.
-# ICGx1 stays free for the clock gates that the RTL places.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRH* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL}
+# ICGx1 stays free for the register clock gates that the RTL places, and
+# ICGx4DC for its macro clock gates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRH* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4_* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL}
 
 # Keep every register under its own name and polarity, for the equivalence checks
 set_register_policy keep
