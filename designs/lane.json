@@ -3,6 +3,7 @@
   "files": [
     "rtl/dmp_pkg.sv",
     "rtl/dmp_clock_gate.sv",
+    "rtl/dmp_macro_clock_gate.sv",
     "rtl/dmp_demap_engine.sv",
     "rtl/dmp_sample_store.sv",
     "rtl/dmp_lane.sv"

@@ -9,6 +9,7 @@
     "rtl/dmp_deinterleave.sv",
     "rtl/dmp_interleave.sv",
     "rtl/dmp_clock_gate.sv",
+    "rtl/dmp_macro_clock_gate.sv",
     "rtl/dmp_out_buffer.sv",
     "rtl/dmp_exchange.sv",
     "rtl/dmp_demap_engine.sv",

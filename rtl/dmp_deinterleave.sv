@@ -4,6 +4,7 @@ module dmp_deinterleave
   import dmp_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        test_enable,
   input  logic                        rst,
   input  logic                        core_rst,
 
@@ -146,6 +147,7 @@ module dmp_deinterleave
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     dmp_bank u_bank (
       .clk           (clk),
+      .test_enable   (test_enable),
       .read_enable   (read_valid),
       .read_address  ({read_half, bank_address(2'(bank), read_beat)}),
       .read_data     (bank_read_data[bank]),

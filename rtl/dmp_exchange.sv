@@ -71,6 +71,7 @@ module dmp_exchange
 
   dmp_interleave u_interleave (
     .clk           (clk),
+    .test_enable   (test_enable),
     .rst           (rst),
     .lane_ext_data (lane_ext_data),
     .wr_valid      (wr_valid),
@@ -110,6 +111,7 @@ module dmp_exchange
 
   dmp_deinterleave u_deinterleave (
     .clk           (clk),
+    .test_enable   (test_enable),
     .rst           (rst),
     .core_rst      (core_rst),
     .dec_apr_valid (dec_apr_valid),

@@ -6,6 +6,7 @@ module dmp_interleave
   parameter int FREE_WIDTH = $clog2(BUFFER_BEATS + 1)
 ) (
   input  logic                        clk,
+  input  logic                        test_enable,
   input  logic                        rst,
 
   // Lane groups and write control, edge 9
@@ -188,6 +189,7 @@ module dmp_interleave
 
     dmp_bank u_bank (
       .clk           (clk),
+      .test_enable   (test_enable),
       .read_enable   (read_issue),
       .read_address  ({read_half, read_address}),
       .read_data     (bank_read_data[bank]),

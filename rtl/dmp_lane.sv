@@ -104,6 +104,7 @@ module dmp_lane
   // Write or read the store
   dmp_sample_store u_store (
     .clk          (clk),
+    .test_enable  (test_enable),
     .enable       (beat_valid[1]),
     .write_enable (~pass_edge1),
     .address      (store_address),

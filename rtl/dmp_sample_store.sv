@@ -4,6 +4,7 @@ module dmp_sample_store
   import dmp_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        test_enable,
   input  logic                        enable,
   input  logic                        write_enable,
   input  logic [STORE_ADDR_WIDTH-1:0] address,
@@ -13,6 +14,8 @@ module dmp_sample_store
 
   logic                       low_enable;
   logic                       high_enable;
+  logic                       low_clk;
+  logic                       high_clk;
   logic                       read_high;
   logic [LANE_DATA_WIDTH-1:0] low_data;
   logic [LANE_DATA_WIDTH-1:0] high_data;
@@ -21,9 +24,24 @@ module dmp_sample_store
   assign low_enable = enable & ~address[STORE_ADDR_WIDTH-1];
   assign high_enable = enable & address[STORE_ADDR_WIDTH-1];
 
+  // Clock each SRAM only on the edges that it is enabled
+  dmp_macro_clock_gate u_lo_gate (
+    .clk         (clk),
+    .enable      (low_enable),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
+  dmp_macro_clock_gate u_hi_gate (
+    .clk         (clk),
+    .enable      (high_enable),
+    .test_enable (test_enable),
+    .gated_clk   (high_clk)
+  );
+
   // Slots 0 to 3
   fakeram7_256x32 u_sram_lo (
-    .clk     (clk),
+    .clk     (low_clk),
     .ce_in   (low_enable),
     .we_in   (write_enable),
     .addr_in (address[STORE_ADDR_WIDTH-2:0]),
@@ -33,7 +51,7 @@ module dmp_sample_store
 
   // Slots 4 to 7
   fakeram7_256x32 u_sram_hi (
-    .clk     (clk),
+    .clk     (high_clk),
     .ce_in   (high_enable),
     .we_in   (write_enable),
     .addr_in (address[STORE_ADDR_WIDTH-2:0]),
