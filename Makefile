@@ -286,6 +286,20 @@ classes-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call class_rules,$(level))))
 
+# Clock arrival, setup and hold at each macro pin of a finished partition, and
+# at the enables of the macro clock gates, at SS and at FF, timed at
+# CORE_PERIOD_PS on the database as it is
+define macro_pin_rules
+macro-pins-$(1):
+	@test -s $(call pnr_dir,$(1))/finish.odb || { echo "macro pins: no $(call pnr_dir,$(1))/finish.odb; build it first"; exit 1; }
+	$(foreach corner,ss ff,$(call pnr_env,$(1)) CORE_PERIOD_PS=$$(CORE_PERIOD_PS) PNR_CORNERS=$(corner) $$(PNR_STAGE_RUN) flow/common/macro_pins.tcl 2>&1 \
+	  | tee $(call pnr_dir,$(1))/logs/macro_pins_$(corner)_$$(CORE_PERIOD_PS).log | grep 'macro pins:'
+	)@cat $(foreach corner,ss ff,$(call pnr_dir,$(1))/reports/macro_pins_$(corner)_$$(CORE_PERIOD_PS).txt)
+
+.PHONY: macro-pins-$(1)
+endef
+$(foreach level,$(BLOCKS),$(eval $(call macro_pin_rules,$(level))))
+
 # Pictures in the documents: the partitions at 900 pixels across, and the
 # slice's small pictures of both revisions
 DOC_PICTURE_WIDTH := 900
@@ -302,7 +316,7 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
-CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane ci-equiv-lane early-lane early-exchange early-slice early-lane-1200 early-exchange-1200 early-slice-1200 floorplan-check \
+CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane check-macro-gates-bad ci-equiv-lane early-lane early-exchange early-slice early-lane-1200 early-exchange-1200 early-slice-1200 floorplan-check \
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 

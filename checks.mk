@@ -90,7 +90,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity|designs
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity|designs|macro gates
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -366,10 +366,22 @@ check-designs-bad:
 
 .PHONY: check-designs check-designs-bad
 
+# Macro clock gates
+
+# The flow's stop must fail on the placed lane with one SRAM clock pin taken
+# off its gate and hung on a buffer from the clock port
+MACRO_GATE_BAD_CASE := $(CHECK_CASES)/macro_gate_bypassed.tcl
+
+check-macro-gates-bad:
+	@test -s $(call pnr_dir,lane)/place.odb || { echo "$@: no placed lane; run make place-lane first"; exit 1; }
+	$(call expect_failure,$@,$(call pnr_env,lane) PNR_CHECK_STAGE=place $(PNR_STAGE_RUN) $(MACRO_GATE_BAD_CASE),$(CHECKS_DIR)/macro_gates_bad/check.log,macro gates: FAIL u_store.u_sram_lo/clk is not driven by a gate of its own)
+
+.PHONY: check-macro-gates-bad
+
 # All checks, and the bad inputs that each must fail on
 
 CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-release-pins check-identity check-designs
-CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad
+CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad check-macro-gates-bad
 
 checks:
 	@passed=0; failed=0; \

@@ -25,6 +25,9 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
 
+# Clock gates that the RTL places in front of each macro clock pin
+set macro_gate_pattern ICGx4DC_*
+
 # Rounds of repair on extracted wires: a second one runs only where the
 # first round's extraction still shows a miss
 set eco_rounds 2

@@ -33,5 +33,12 @@ set_dont_use $dont_use_cells
 # Run the level's own script for this stage
 source $flow_dir/$level/$stage.tcl
 
+# Stop where a macro clock pin has lost its own gate
+if {[llength $level_macros] > 0} {
+  source $flow_dir/common/scan.tcl
+  source $flow_dir/common/tree.tcl
+  check_macro_gates $level_macros $macro_clock_pins
+}
+
 save_stage $stage
 log_step "$level $stage done"

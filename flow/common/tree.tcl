@@ -1,7 +1,58 @@
 # Clock tree helpers
 
-# Take the macros' clock pins off their net, so that the tree builder puts
-# them on no tree of their own
+# Gate that drives a macro clock pin alone, or empty where the pin's net has
+# another driver or another load
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {![string match $::macro_gate_pattern [[$gate getMaster] getName]] || [[$driver getMTerm] getName] ne "GCLK"} {
+    return ""
+  }
+  return $gate
+}
+
+# Stop where a macro clock pin is not driven by its own gate, or where that
+# gate is clocked from no port
+proc check_macro_gates {masters pins} {
+  set faults {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      incr count
+      set name "[$inst getName]/$pin"
+      set gate [macro_clock_gate $iterm]
+      if {$gate eq ""} {
+        lappend faults "$name is not driven by a gate of its own"
+      } elseif {[clock_source [$gate findITerm CLK]] eq ""} {
+        lappend faults "$name is driven by [$gate getName], which no clock port reaches"
+      }
+    }
+  }
+  foreach fault $faults {
+    log_step "macro gates: FAIL $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "macro gates: [llength $faults] of $count macro clock pins fail"
+  }
+  log_step "macro gates: each of $count macro clock pins is driven by its own gate"
+}
+
+# Take each macro gate's clock pin off its net, so that the tree builder
+# treats the gate as no sink and leaves the net from the gate to the macro alone
 proc detach_macro_clocks {masters pins} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -13,11 +64,16 @@ proc detach_macro_clocks {masters pins} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
-      lappend detached [list $iterm [clock_source $iterm]]
-      $iterm disconnect
+      set gate [macro_clock_gate $iterm]
+      if {$gate eq ""} {
+        error "tree: [$inst getName]/$pin is not driven by a gate of its own"
+      }
+      set gate_clock [$gate findITerm CLK]
+      lappend detached [list $gate_clock [clock_source $gate_clock] $iterm]
+      $gate_clock disconnect
     }
   }
-  log_step "tree: [llength $detached] macro clock pins taken off the clock net"
+  log_step "tree: [llength $detached] macro gate clock pins taken off the clock net"
   return $detached
 }
 
@@ -47,12 +103,13 @@ proc plain_clock_path {net} {
   return ""
 }
 
-# Hang each detached macro clock pin on a buffer of its own beside it, fed
-# where the nearest leaf buffer of the register tree is fed, so that the
-# macro is clocked with the registers and loads no leaf net
+# Hang each detached macro gate one level above the leaves of the register
+# tree, on the input of the nearest buffer that feeds a leaf buffer, and move
+# it beside its macro's clock pin. The gate's own delay then stands in for
+# the leaf level, so the macro clock arrives no later than the registers'.
 proc hang_macro_clocks {detached} {
   set block [ord::get_db_block]
-  set leaves {}
+  set feeds {}
   set seen [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -69,48 +126,56 @@ proc hang_macro_clocks {detached} {
       continue
     }
     set path [plain_clock_path $net]
-    if {$path eq "" || [lindex $path 1] % 2 != 0 || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
+    if {$path eq "" || [lindex $path 1] % 2 != 0} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list [$driver getInst] [lindex $path 0] $x $y]
+    set leaf_input [[[$driver getInst] findITerm A] getNet]
+    if {$leaf_input eq "NULL"} {
+      continue
+    }
+    set upper [net_driver $leaf_input]
+    if {$upper eq "" || [string match *dbBTerm* $upper] || ![regexp {^(BUF|CKBUF)} [[[$upper getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper_input [[[$upper getInst] findITerm A] getNet]
+    if {$upper_input eq "NULL" || [dict exists $seen upper:[[$upper getInst] getName]]} {
+      continue
+    }
+    dict set seen upper:[[$upper getInst] getName] 1
+    lassign [[$upper getInst] getLocation] x y
+    lappend feeds [list [$upper getInst] $upper_input [lindex $path 0] $x $y]
   }
 
-  set index 0
   foreach item $detached {
-    lassign $item iterm source
+    lassign $item gate_clock source iterm
     set pin_box [$iterm getBBox]
     set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-      lassign $leaf leaf_buffer leaf_source x y
-      if {$leaf_source ne $source} {
+    foreach feed $feeds {
+      lassign $feed feed_buffer feed_net feed_source x y
+      if {$feed_source ne $source} {
         continue
       }
       set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf_buffer
+        set best $feed
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      error "tree: no ungated leaf of $source for [[$iterm getInst] getName]"
+      error "tree: no buffer above an ungated leaf of $source for [[$iterm getInst] getName]"
     }
 
-    # Copy the leaf buffer next to the macro pin
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    incr index
-    log_step [format "tree: %s clocked by a copy of %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+    # Feed the gate where that buffer is fed, and move it next to the macro pin
+    lassign $best feed_buffer feed_net
+    set gate [$gate_clock getInst]
+    $gate_clock connect $feed_net
+    $gate setLocation $px $py
+    $gate setPlacementStatus PLACED
+    log_step [format "tree: %s/%s gated by %s, fed beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [$gate getName] [$feed_buffer getName] [ord::dbu_to_microns $best_distance]]
   }
   global_connect
 }
@@ -268,6 +333,7 @@ proc build_clock_tree {macro_masters macro_clock_pins} {
   log_step "tree: clock_tree_synthesis $options"
   clock_tree_synthesis {*}$options
   hang_macro_clocks $detached
+  check_macro_gates $macro_masters $macro_clock_pins
 
   # Stitch the chains again leaf by leaf, which spares most shift paths a hold buffer
   if {$::scan_leaf_order} {

@@ -2,6 +2,7 @@
 
 set top_module dmp_exchange
 set level_macros {fakeregfile_128x64}
+set macro_clock_pins {wclk rclk}
 set level_blocks {}
 
 # Floorplan, sized for 45.5% at the finish with the spare cells. Two rows

@@ -3,8 +3,8 @@
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/tree.tcl
 
-# Hang the SRAMs on the register tree, then repair setup and hold
-build_clock_tree $level_macros clk
+# Hang the SRAM gates on the register tree, then repair setup and hold
+build_clock_tree $level_macros $macro_clock_pins
 
 estimate_parasitics -placement
 report_stage cts

@@ -2,6 +2,7 @@
 
 set top_module dmp_lane
 set level_macros {fakeram7_256x32}
+set macro_clock_pins {clk}
 set level_blocks {}
 
 # Floorplan, sized for 51.1 to 51.7% at the finish with the spare cells,

@@ -2,6 +2,7 @@
 
 set top_module dmp_slice
 set level_macros {}
+set macro_clock_pins {}
 set level_blocks {lane exchange}
 
 # Floorplan: die at about 2.1 to 1, the south band 8% of the height, rounded up to a
