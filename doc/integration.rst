@@ -555,7 +555,7 @@ times the specification's.
      - 2.5%
      - 1.62% (``VDD``, 11.4 mV)
      - 1.86% (``VDD``, 13.1 mV)
-     - 204.2 / 229.9 mW
+     - 204.2 / 229.8 mW
 
 The slice's power counts each partition copy with the power of its own run
 at the same grade. The worst drops at the top and inside the exchange add up

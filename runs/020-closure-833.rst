@@ -170,7 +170,7 @@ Sign-off figures
      - 20.4 / 22.9 mW
      - 105.4 / 118.9 mW
      - 204.1 / 229.7 mW
-     - 204.2 / 229.9 mW
+     - 204.2 / 229.8 mW
    * - port registers' clock spread at SS
      - 2.9 ps
      - 9.8 ps

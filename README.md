@@ -74,7 +74,7 @@ and the second the reduced one's.
 | Port registers' clock arrivals at SS | within 5% of the period of their mean | 30.8 / 26.9 ps of 47.05 ps | 30.8 / 26.9 ps of 41.65 ps | sign-off, clocks |
 | Clock means across partitions | within 25 ps | 14.3 / 15.7 ps at SS, 16.5 / 12.5 ps at FF | the same | `make check-clock-skew` |
 | Static IR drop | 0.5% each partition, 2.5% top | lane 0.24%, exchange 0.31%, slice 1.74% / 1.62% (est.) | lane 0.27%, exchange 0.35%, slice 1.96% / 1.86% (est.) | sign-off, ir |
-| Power at the workload | | lane 20.4 mW, exchange 105.4 mW, slice 204.1 / 204.2 mW (est.) | lane 22.9 mW, exchange 118.9 mW, slice 229.7 / 229.9 mW (est.) | sign-off, power |
+| Power at the workload | | lane 20.4 mW, exchange 105.4 mW, slice 204.1 / 204.2 mW (est.) | lane 22.9 mW, exchange 118.9 mW, slice 229.7 / 229.8 mW (est.) | sign-off, power |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | 2.00 | sign-off, bench (testbench run `test=workload`) |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | 13 on every beat | `make check-latency` |
 | -16 rule | an a priori LLR of -16 is read as -15 | the bench passes; the lane's fault without it fails the bench | the bench passes | sign-off, bench and faults |
