@@ -11,6 +11,9 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 SIM_TOOL = poppy
 sim_run = $(SIM_TOOL) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --timescale 1ns/1ps --top $(1) $(addprefix -v ,$(2)) $(3)
 
+# Options that dump a run's signals, arrays included, to a VCD file: $(call sim_vcd,FILE)
+sim_vcd = -vcd $(1) +vcd_arrays
+
 # Place and route: the physical flow runs each stage script through $(PNR_RUN)
 PNR_TOOL = laypnr
 PNR_THREADS ?= $(TOOL_THREADS)
