@@ -31,6 +31,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/checks_tools.mk
 include checks.mk
+include power.mk
 
 # Fields of a level's design description
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -109,6 +110,25 @@ sim: $(SIM_DIR)/kit_cells.v
 	done < <($(PYTHON) -c 'import json; [print(args) for args in json.load(open("designs/slice.json"))["bench"]["plusargs"]]'); \
 	echo "sim: $$((runs - failed)) of $$runs runs passed"; \
 	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# Register activity on the bench's sustained run at the grade's period: for
+# lane XI, the exchange and the top's own registers, the share of clock edges
+# at which each register changes, and the duty of its load condition
+ACTIVITY_DIR := $(BUILD)/activity/$(CORE_PERIOD_PS)
+ACTIVITY_SCOPES := dmp_slice_tb.dut.u_lane_xi dmp_slice_tb.dut.u_exchange dmp_slice_tb.dut
+
+register-activity: $(SIM_DIR)/kit_cells.v
+	@mkdir -p $(ACTIVITY_DIR)
+	@echo "activity: workload run at $(CORE_PERIOD_PS) ps into $(ACTIVITY_DIR)/workload.vcd"
+	$(call sim_run,$(call bench_field,top),$(SIM_DIR)/kit_cells.v,$(SIM_FILES) +test=workload +period_ns=$(SIM_PERIOD_NS) $(call sim_vcd,$(ACTIVITY_DIR)/workload.vcd)) > $(ACTIVITY_DIR)/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload.log || { echo "activity: the workload run did not pass, log in $(ACTIVITY_DIR)/workload.log"; exit 1; }
+	@for scope in $(ACTIVITY_SCOPES); do \
+	  name=$$(echo $$scope | sed 's/.*\.//'); \
+	  $(PYTHON) scripts/register_activity.py $(ACTIVITY_DIR)/workload.vcd $$scope --tsv $(ACTIVITY_DIR)/$$name.tsv > $(ACTIVITY_DIR)/$$name.log || { cat $(ACTIVITY_DIR)/$$name.log; exit 1; }; \
+	  echo "activity: $$scope in $(ACTIVITY_DIR)/$$name.tsv"; \
+	done
+
+.PHONY: register-activity
 
 # Sign-off
 
