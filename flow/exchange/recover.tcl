@@ -1,0 +1,4 @@
+# Exchange power recovery
+
+source $flow_dir/common/route.tcl
+recover_power

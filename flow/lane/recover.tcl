@@ -1,0 +1,4 @@
+# Lane power recovery
+
+source $flow_dir/common/route.tcl
+recover_power
