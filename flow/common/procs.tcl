@@ -1,6 +1,6 @@
 # Shared flow procedures
 
-set stage_order {floorplan pdn scan place cts route eco recover finish}
+set stage_order {floorplan pdn scan place cts route eco finish}
 
 proc log_step {text} {
   puts "\[flow\] [clock format [clock seconds] -format %H:%M:%S] $text"

@@ -112,40 +112,6 @@ proc repair_routed {} {
   }
 }
 
-# Recover power on extracted wires: size cells down on paths with slack to
-# spare at SS, down to the recovery's own setup margin, with the macro clock
-# gates kept as they are. Slew and load are then mended, and hold at FF
-# wherever the smaller cells left less than the repair's margin.
-proc recover_power {} {
-  extract_and_report recover_before
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::macro_gate_pattern [[$inst getMaster] getName]]} {
-      lappend gates [$inst getName]
-    }
-  }
-  if {[llength $gates] > 0} {
-    set_dont_touch [get_cells $gates]
-  }
-  global_route -start_incremental
-  repair_timing -recover_power $::recover_power_percent -setup_margin $::recover_setup_margin -skip_vt_swap
-  if {[info exists ::eco_slew_margin]} {
-    repair_design -slew_margin $::eco_slew_margin
-  } else {
-    repair_design
-  }
-  if {[sta::worst_slack_cmd min] < $::eco_hold_margin * 1e-12} {
-    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent $::hold_buffer_percent
-  }
-  detailed_placement
-  global_route -end_incremental
-  route_eco_changes
-  extract_and_report recover
-  if {[llength $gates] > 0} {
-    unset_dont_touch [get_cells $gates]
-  }
-}
-
 proc route_eco_changes {} {
   detailed_route -output_drc $::out_dir/reports/eco_drc.rpt -verbose 1
   for {set round 1} {$round <= 3 && [reroute_violations $::out_dir/reports/eco_drc.rpt] > 0} {incr round} {

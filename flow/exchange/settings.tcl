@@ -91,11 +91,6 @@ set hold_margin 5
 set eco_setup_margin 5
 set eco_hold_margin 2
 
-# Power recovery on extracted wires gives away setup slack above this
-# margin, in ps, at the build period
-set recover_power_percent 100
-set recover_setup_margin 20
-
 # Scan paths from flop to flop need a hold buffer nearly each, so hold repair
 # may add up to half the cell count
 set hold_buffer_percent 50

@@ -157,11 +157,6 @@ set block_hold_uncertainty 18
 set eco_setup_margin 5
 set eco_hold_margin 12
 
-# Power recovery on extracted wires gives away setup slack above this
-# margin, in ps, at the build period
-set recover_power_percent 100
-set recover_setup_margin 30
-
 # Sign-off read one pin at 0.330 ns where the repair on routed wires had left
 # it under the 0.32 ns limit, so slew keeps 10% in hand there
 set eco_slew_margin 10

@@ -1,4 +1,0 @@
-# Exchange power recovery
-
-source $flow_dir/common/route.tcl
-recover_power

@@ -1,4 +1,0 @@
-# Lane power recovery
-
-source $flow_dir/common/route.tcl
-recover_power

@@ -1,4 +1,0 @@
-# Slice power recovery
-
-source $flow_dir/common/route.tcl
-recover_power
