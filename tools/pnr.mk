@@ -4,7 +4,7 @@
 PNR_RUNNER ?= laypnr
 PNR_THREADS ?= 4
 PNR_STAGE_RUN = $(PNR_RUNNER) -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_STAGES := floorplan pdn scan place cts route eco recover finish
+PNR_STAGES := floorplan pdn scan place cts route eco finish
 PNR_VIEWS := lef ss ff
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -25,8 +25,7 @@ PNR_PREVIOUS_place := scan
 PNR_PREVIOUS_cts := place
 PNR_PREVIOUS_route := cts
 PNR_PREVIOUS_eco := route
-PNR_PREVIOUS_recover := eco
-PNR_PREVIOUS_finish := recover
+PNR_PREVIOUS_finish := eco
 
 # The tree builder's own bound on skew, in ps; the flow passes it on as given
 PNR_TREE_OPTIONS := -max_skew 20
