@@ -331,3 +331,80 @@ G7), and the closure found one more in the floorplan (G8).
        floorplan check holds every second-stage register inside it.
      - The slack check of ``slice-1200-reduced``, flat timing at 833 ps, and
        the floorplan check of both revisions.
+
+Review of power recovery
+------------------------
+
+The plan for release 2.1, the 1.2 GHz grade within release 2.0's power at
+1.0625 GHz, was read with the landed release 2.0 and its sign-off output at
+833 ps before its work started, and three faults were fixed in the plan (P1
+to P3). The first build with the macro clock gates found one more (P4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The tree step took every SRAM and register-file clock pin off its
+       net, followed any clock gate back to ``clk`` and hung the pin on a
+       copy of a leaf buffer. A gate in ``dmp_sample_store`` or ``dmp_bank``
+       would be left with no load, every macro clocked at every edge, the
+       power unchanged (22.89, 118.94 and 229.7 mW against 20.4, 105.4 and
+       204.1), and the final netlist's macro clock pins unequal to the
+       synthesized ones.
+     - serious
+     - The tree step takes the gate's own clock pin off its net and hangs
+       it back on the tree, and leaves the net from the gate to the macro
+       alone. Every stage of the lane and the exchange stops where a macro
+       clock pin is not driven by its own gate alone.
+     - ``check-macro-gates-bad``, in which the stop fails on the placed lane
+       with one SRAM clock pin hung on a clock buffer. The equiv and power
+       checks of ``lane-1200`` and ``exchange-1200``.
+   * - P2
+     - The register gates' ICGx1 gives 291 ps transition at SS into a 25 fF
+       macro clock pin, over the macro views' 227 ps, and 65.6 ps delay at
+       FF against 25.4 ps for the leaf copy. Arriving about 40 ps later at
+       FF, the macro clocks would need some 121 and 800 hold buffers in the
+       lane and the exchange, against 10 and 42 um2 left below their
+       utilization ceilings.
+     - serious
+     - The macro gate is an ICGx4DC behind its own wrapper
+       (``dmp_macro_clock_gate``), and its clock pin hangs one level above
+       the leaves (see P4), so the macro clock arrives no later at FF than
+       in release 2.0.
+     - The electrical and slack checks of ``lane``, ``lane-1200``,
+       ``exchange`` and ``exchange-1200``, and ``make macro-pins-LEVEL``
+       (arrival and hold at each macro pin at SS and FF), before and after
+       in the runs record. The layout check's utilization bands.
+   * - P3
+     - The plan quoted +27.7 ps as the exchange's bank read path at 833 ps.
+       That figure is the port path from ``dec_apr_valid`` to
+       ``u_deinterleave.receive_beat[4]``. The read paths have +303.8 ps to
+       ``lane_apr_data`` and +427.0 ps to the output buffer, so a gated
+       clock balanced toward the read side would aim at the wrong
+       constraint.
+     - minor
+     - The plan quotes the read-path slacks and lets the macro clock move
+       earlier, within the +291 ps of setup into the macro pins, never later
+       at FF.
+     - ``make macro-pins-exchange`` (worst read path at SS), before and
+       after in the runs record.
+   * - P4
+     - Hung where release 2.0's leaf copies were fed, on the input of the
+       nearest leaf buffer, the ICGx4DC is slower than the copy that it
+       replaces. In the first exchange built with the gates, the macro
+       clocks arrived 0.7 to 13.7 ps later at FF than in release 2.0
+       (interleaver bank 2, 126.4 against 112.7 ps), and the worst hold into
+       the macro pins on the flow's extraction fell from +15.2 to +7.9 ps.
+     - serious
+     - The gate is fed from the input of the nearest buffer above a leaf,
+       one level higher, so that its own delay takes the leaf's place. The
+       gated clocks then arrive 0.5 to 19.8 ps earlier at FF in the
+       exchange and 11.7 to 14.5 ps earlier in the lane.
+     - ``make macro-pins-lane`` and ``make macro-pins-exchange`` at FF,
+       against the same report on release 2.0's layouts.

@@ -653,6 +653,54 @@ repair. Links between leaves had a median of 4.7 ps, and half of them needed
 hold buffers. The top keeps its order by location, because nine links in ten
 already share a leaf there.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 2.1 every SRAM and register-file clock pin is driven by a clock
+gate of its own, behind the wrapper ``dmp_macro_clock_gate``. Each store
+SRAM's gate is enabled by the SRAM's ``ce_in``. Each bank has one gate on
+``rclk``, enabled by ``ren_in``, and one on ``wclk``, enabled by
+``wen_in``. The test enable is ``scan_en | scan_mode``, so in the ``shift``
+mode every macro is clocked at every edge. The macro models hold their
+outputs and contents on an edge at which they are not enabled, so the gates
+change no function. They change power, because the kit's views put all of a
+macro's dynamic energy on its clock edge, whatever its enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Gates
+     - Instances
+   * - lane
+     - 2
+     - ``u_store.u_lo_gate``, ``u_store.u_hi_gate``
+   * - exchange
+     - 16
+     - ``u_interleave.gen_bank[b].u_bank.u_read_gate`` and ``u_write_gate``,
+       the same under ``u_deinterleave``, for ``b`` = 0 to 3
+
+A gate drives one macro clock pin of about 25 fF, so it is an ICGx4DC. The
+register gates' ICGx1 would give 291 ps transition at SS, over the macro
+views' limit of 227 ps. The tree step takes each macro gate's clock pin off
+its net before the tree builder runs, so the builder sees no sink there and
+leaves the net from the gate to the macro alone. Once the tree stands, the
+gate is fed from the input of the nearest buffer above a leaf of the
+register tree and placed beside its macro's clock pin. The gate's own delay
+then takes the place of the leaf level. Fed from a leaf's input instead,
+where release 2.0 fed its copies of a leaf buffer, the slower gate would
+make the macro clocks arrive up to 13.7 ps later at FF, where the hold into
+the macro pins has the least margin. Every stage of the lane and the
+exchange stops where a macro clock pin is not driven by its own gate alone.
+
+At 833 ps the gated macro clocks arrive 11.7 to 14.5 ps earlier at FF than
+in release 2.0 in the lane, and 0.5 to 19.8 ps earlier in the exchange. The
+enables come from registers, and on the flow's extraction their clock
+gating checks leave at least +342 ps of setup at SS and +77 ps of hold at
+FF. The read paths out of the macros are not tight (+303 ps into
+``lane_apr_data``'s registers at SS on the flow's extraction), so an earlier
+macro clock costs nothing there.
+
 Crossings
 ~~~~~~~~~
 
@@ -813,6 +861,135 @@ strip west of lane XI and in the lane channel, whose ground current crosses
 40 um of M8 from the nearest VSS bumps (x = 43 and 83 um). M8 carries no
 signal at the top, so its straps stand 10 um apart for each rail from
 release 2.0, twice as dense as the M9 straps above them.
+
+Power at the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every switching event comes 13% more often at 833 ps than at 941 ps, so
+release 2.0 drew about 12.5% more at the 1.2 GHz grade (229.7 mW a slice
+against 204.1 mW, 14.7 W against 13.1 W for 64 slices). From release 2.1
+the grade draws no more than release 2.0 did at 1.0625 GHz, level by level,
+on the same workload: at 833 ps at most 20.4 mW a lane, 105.4 mW for the
+exchange and 204.1 mW for the slice in both revisions. These goals stand in
+the 1200 limits and are judged by sign-off's power check at TT on the
+testbench's sustained run.
+
+In release 2.0 every macro clock ran at every edge, and the kit's SRAM and
+register-file views put all of their dynamic energy on the clock pin, 1.345
+pJ an edge for a ``fakeram7_256x32``. In the workload the store SRAMs are
+enabled in 36.0% and 37.9% of the edges, the de-interleaver's banks read and
+write in 35.4%, and the interleaver's in 73.9%. The macro clock gates (see
+Macro clock gates) therefore take most of the macros' energy away. The
+table gives the flow's own power report of each level at 833 ps (``make
+power``), for release 2.0's layouts and for release 2.1's, in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane, 2.0
+     - Lane, 2.1
+     - Exchange, 2.0
+     - Exchange, 2.1
+     - Top's own, 2.0
+     - Top's own, 2.1
+   * - macros, the kit's views
+     - 6.73
+     - 2.65
+     - 53.48
+     - 29.99
+     -
+     -
+   * - of it on the clock pins
+     - 6.46
+     - 2.38
+     - 51.67
+     - 28.20
+     -
+     -
+   * - macros, the locked figure
+     - 9.04
+     - 9.04
+     - 54.24
+     - 54.24
+     -
+     -
+   * - registers
+     - 3.87
+     - 3.87
+     - 5.10
+     - 5.11
+     - 3.30
+     - 3.32
+   * - combinational cells
+     - 2.02
+     - 1.99
+     - 4.22
+     - 3.75
+     - 14.74
+     - 14.99
+   * - clock tree
+     - 1.24
+     - 1.36
+     - 1.95
+     - 2.02
+     - 1.55
+     - 1.42
+   * - clock gates
+     - 0.08 (8)
+     - 0.10 (10)
+     - 0.06 (18)
+     - 0.22 (34)
+     - 0.00 (2)
+     - 0.00 (2)
+   * - total
+     - 22.97
+     - 19.01
+     - 119.04
+     - 95.33
+     - 19.59
+     - 19.73
+
+Leakage is 0.27 mW in a lane and 1.06 mW in the exchange, within the
+groups above. The slice comes to 230.5 and 191.1 mW in the base revision.
+These totals lie within 0.4% of sign-off's, which are the ones judged (see
+the README).
+
+Four levers were considered, in this order, and each was judged on the
+flow's power report and the routed timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Gain at 833 ps
+     - Taken
+   * - a clock gate in front of each macro clock pin
+     - 3.97 mW a lane, 23.71 mW in the exchange, 39.4 mW a slice
+     - yes
+   * - register clock gates where the workload shows registers that hold
+     - at most about 1.5 mW a slice, estimated (0.22 mW a lane, 0.5 mW in
+       the exchange, 0.12 mW at the top)
+     - no
+   * - power recovery on the routed database (cells sized down on paths
+       with slack to spare)
+     - 0.002 mW a lane and 0.015 mW in the exchange, measured on trial
+       layouts, for 24 ps of the lane's worst setup slack
+     - no
+   * - the clock tree, which follows from the other levers
+     - the trees grew by 0.12 mW (lane) and 0.08 mW (exchange)
+     - not a lever of its own
+
+Register gating and power recovery each give under 1% of the slice's power,
+and neither is needed for the goal. Every valid bit of the lanes is high at
+every edge of the workload, so the existing stage gates are always open, and
+the holding registers that a new gate could stop (the lanes' table terms and
+prior tables, the de-interleaver's write data, the status hold registers)
+either need enable logic on a port path or new partition pins. Vt is not a
+lever, because leakage is about 2% of each level's power and SLVT stays
+under 35% of cells. The locked macro figures, the workload and the top's
+repeaters on the cross-block buses, which the outline's wire lengths set,
+are not levers either.
 
 Spare cells
 -----------
