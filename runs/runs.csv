@@ -66,3 +66,12 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 021,exchange,release sign-off PASS (fresh clone; exchange-1200),d174e0b,+27.7,0,+9.7,,0,45.7,18422,021-release-2.0.rst
 021,slice,release sign-off PASS (fresh clone; slice-1200-base),d174e0b,+7.7,0,+11.8,,0,67.7,15603,021-release-2.0.rst
 021,slice,release sign-off PASS (fresh clone; slice-1200-reduced),d174e0b,+11.8,0,+11.6,,0,73.7,15832,021-release-2.0.rst
+022,exchange,finish (macro gate fed at the leaf's input; macro clocks up to 13.7 ps later at FF),uncommitted,,0,+2.4,,,46.0,21736,022-macro-clock-gates.rst
+022,lane,whole sign-off FAIL at goals (lane-1200; the pending row of its met power goal still listed),7503d51,+50.9,0,+5.9,,0,51.7,9107,022-macro-clock-gates.rst
+022,exchange,whole sign-off FAIL at goals (exchange-1200; the pending row of its met power goal still listed),7503d51,+50.5,0,+6.1,,0,45.3,17777,022-macro-clock-gates.rst
+022,lane,sign-off PASS (lane-1200; 18.922 mW at 833 ps),7503d51,+50.9,0,+5.9,,0,51.7,9107,022-macro-clock-gates.rst
+022,exchange,sign-off PASS (exchange-1200; 95.267 mW at 833 ps),7503d51,+50.5,0,+6.1,,0,45.3,17777,022-macro-clock-gates.rst
+022,slice,sign-off PASS (slice-1200-base; 190.273 mW at 833 ps),7503d51,+33.1,0,+8.2,,0,67.8,16384,022-macro-clock-gates.rst
+022,slice,sign-off PASS (slice-1200-reduced; 190.526 mW at 833 ps),7503d51,+51.1,0,+10.5,,0,73.8,16278,022-macro-clock-gates.rst
+023,lane,power recovery trial on the routed lane (flow's extraction; 19.003 mW),274cec0,+22.9,0,+6.2,,,51.7,9758,023-register-gating-and-recovery.rst
+023,exchange,power recovery trial on the routed exchange (flow's extraction; 95.317 mW),274cec0,+20.1,0,+6.6,,,45.1,20687,023-register-gating-and-recovery.rst
