@@ -376,6 +376,34 @@ that it holds for this slice.
    * - ``presetn``
      - 50 ns, that is 5 ``pclk`` cycles
 
+From release 2.1 each macro clock pin inside a partition is driven by a
+clock gate of its own (specification, Macro clock gates). The gates are
+inside the partitions' layouts, and nothing about them shows at a
+partition's pins: ``clk`` still enters at one clock pin, and the partition's
+timing views and clock files count the gates in its clock paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Gate instances, all ICGx4DC
+     - Enable
+     - Test enable
+   * - lane
+     - ``u_store.u_lo_gate.u_icg``, ``u_store.u_hi_gate.u_icg``
+     - the SRAM's ``ce_in``
+     - ``scan_en | scan_mode``
+   * - exchange
+     - ``u_interleave.gen_bank[b].u_bank.u_read_gate.u_icg`` and
+       ``u_write_gate.u_icg``, the same under ``u_deinterleave``, ``b`` = 0
+       to 3
+     - the bank's ``ren_in`` and ``wen_in``
+     - ``scan_en | scan_mode``
+
+In the ``shift`` mode the gates are open, and every macro is clocked at
+every edge, as in release 2.0. Each gate stands beside its macro's clock pin
+and is fed one level above the leaves of the partition's register tree.
+
 The partitions' clock files give the arrival of ``clk`` at their registers
 and macros, counted from their clock port.
 
@@ -390,45 +418,43 @@ and macros, counted from their clock port.
      - Maximum
    * - lane
      - SS
-     - 2,031
-     - 146.2 ps
-     - 153.0 ps
-     - 178.4 ps
+     - 2,043
+     - 134.4 ps
+     - 140.3 ps
+     - 157.0 ps
    * - lane
      - TT
-     - 2,031
-     - 108.6 ps
-     - 114.3 ps
-     - 132.4 ps
+     - 2,043
+     - 101.1 ps
+     - 105.7 ps
+     - 115.2 ps
    * - lane
      - FF
-     - 2,031
-     - 87.3 ps
-     - 92.8 ps
-     - 106.3 ps
+     - 2,043
+     - 80.9 ps
+     - 86.3 ps
+     - 92.1 ps
    * - exchange
      - SS
-     - 5,802
-     - 190.5 ps
-     - 200.4 ps
-     - 237.6 ps
+     - 5,826
+     - 188.2 ps
+     - 202.9 ps
+     - 232.1 ps
    * - exchange
      - TT
-     - 5,802
-     - 145.2 ps
-     - 150.8 ps
-     - 176.9 ps
+     - 5,826
+     - 139.6 ps
+     - 152.7 ps
+     - 172.0 ps
    * - exchange
      - FF
-     - 5,802
-     - 118.1 ps
-     - 122.8 ps
-     - 142.6 ps
+     - 5,826
+     - 112.4 ps
+     - 124.5 ps
+     - 137.5 ps
 
 The clock files count late arrivals with the 5% derate of the project's
-constraints, while the clock tree paths of the timing views carry none. The
-lane's longest clock tree path at SS is 169.9 ps in its view at zero input
-slew and 178.4 ps, 5% more, in its clock file. The slice writes its own
+constraints, while the clock tree paths of the timing views carry none. The slice writes its own
 clock files in the hand-off. There the partitions count as macros, by their
 clock pins, and the top has brought the mean arrival at each partition's
 registers to within 5 ps of the mean at its own registers, or as near as one

@@ -13,8 +13,11 @@ The block is built in ASAP7 with LVT and SLVT cells (SLVT at most 35% of
 cells). It closes at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, and hold is
 also checked at FF. From release 2.0 every level is built at 833 ps, and a
 1.2 GHz grade for a 150 GBd carrier signs off the same layouts at 833 ps
-(see Port budgets and The 1.2 GHz grade's closure). The ports, registers and their outcomes are given in the
-interface specification. The arithmetic of the demapper follows the max-log
+(see Port budgets and The 1.2 GHz grade's closure). From release 2.1 every
+macro clock is gated by its macro's own enable, so that the 1.2 GHz grade
+draws no more than release 2.0 did at 1.0625 GHz (see Power at the 1.2 GHz
+grade). The ports, registers and their outcomes are given in the interface
+specification. The arithmetic of the demapper follows the max-log
 approximation of the log-likelihood ratio described in the reference thesis
 *Digital demodulator architecture* (UFRJ, 2008), chapter on soft-decision
 demapping.

@@ -9,7 +9,9 @@ partition with eight register-file banks, and a top with the APB3 register
 file, the frame sequencer and a 512-bit feedthrough. Every level is built
 once, at 833 ps, and the same layouts are signed off at two grades: 941 ps
 (1.0625 GHz, the 130 GBd chip) and 833 ps (1.2 GHz, the 150 GBd chip), at
-SS, 0.63 V, 100 C.
+SS, 0.63 V, 100 C. Every SRAM and register-file clock is gated by its
+macro's own enable, so the 1.2 GHz grade draws no more than release 2.0 did
+at 1.0625 GHz.
 
 ![Slice after routing](doc/images/slice.png)
 
