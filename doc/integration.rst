@@ -49,7 +49,8 @@ change in its RTL and lays the lane out with it. Its outline, pins and spare
 plan are release 1.1's, and its constraints serve the 1.0625 GHz grade and
 the 1.2 GHz grade (833 ps), whose port budgets are the same shares of the
 core period. Release 2.0 builds every level at 833 ps and signs the same
-layouts off at both grades. Each release is rebuilt from its own commit, as
+layouts off at both grades. Release 2.1 gates every macro clock by its
+macro's own enable, inside the partitions, and changes no pin. Each release is rebuilt from its own commit, as
 the README's release table gives it.
 
 Hand-off views
@@ -461,7 +462,7 @@ registers to within 5 ps of the mean at its own registers, or as near as one
 buffer can (specification, Clock trees).
 
 Sign-off measured the clocks below in the whole sign-off runs of runs record
-"Closure at 833 ps", on the layouts of release 2.0; the clocks read the same
+"Macro clock gates", on the layouts of release 2.1; the clocks read the same
 at both grades. The mean arrival is at the level's registers, and port skew
 is the largest distance of a register on a port path from that mean, held
 to 5% of the period in ``func`` (47.05 ps at 941 ps, 41.65 ps at 833 ps).
@@ -475,36 +476,36 @@ to 5% of the period in ``func`` (47.05 ps at 941 ps, 41.65 ps at 833 ps).
      - Slice, base
      - Slice, reduced
    * - mean arrival of ``clk``, SS / TT / FF
-     - 149.4 / 112.1 / 91.0 ps
-     - 200.4 / 148.2 / 118.8 ps
-     - 343.1 / 255.3 / 205.6 ps
-     - 355.9 / 265.9 / 214.3 ps
+     - 142.2 / 106.0 / 85.5 ps
+     - 208.6 / 154.1 / 123.6 ps
+     - 328.0 / 244.2 / 196.5 ps
+     - 320.6 / 239.7 / 193.9 ps
    * - mean arrival of ``pclk``, SS / TT / FF
      -
      -
-     - 106.6 / 81.6 / 67.2 ps
-     - 108.2 / 83.7 / 69.4 ps
+     - 105.2 / 81.1 / 67.1 ps
+     - 109.6 / 84.2 / 69.6 ps
    * - clock skew (``clock_skew_ns``)
-     - 11.7 ps
-     - 20.2 ps
-     - 49.9 ps
-     - 38.5 ps
+     - 15.0 ps
+     - 32.3 ps
+     - 63.1 ps
+     - 43.1 ps
    * - port skew of ``clk``, worst corner
-     - 2.9 ps
-     - 9.8 ps
-     - 30.8 ps
-     - 26.9 ps
-   * - clock pin slew at TT (limit 60 ps)
+     - 6.6 ps
+     - 25.5 ps
+     - 32.4 ps
      - 26.7 ps
-     - 29.6 ps
-     - 37.8 ps
-     - 35.2 ps
+   * - clock pin slew at TT (limit 60 ps)
+     - 21.4 ps
+     - 24.5 ps
+     - 38.3 ps
+     - 31.8 ps
 
 On the flat slice, the project's clock skew check found the mean arrivals of
-``clk`` at the top's registers and at each partition copy within 14.3 ps of
-each other at SS and 16.5 ps at FF in the base revision, and within 15.7 ps
-and 12.5 ps in the reduced one, against a limit of 25 ps (runs record
-"Closure at 833 ps").
+``clk`` at the top's registers and at each partition copy within 15.6 ps of
+each other at SS and 12.2 ps at FF in the base revision, and within 14.7 ps
+and 11.7 ps in the reduced one, against a limit of 25 ps (runs record
+"Release 2.1").
 
 Power
 -----
@@ -549,10 +550,11 @@ the top and 0.5% inside each partition, and the locked sign-off limits hold
 each level to its share. The partitions are measured with ideal supplies at
 their own pins, and the slice with its partitions drawing current at their
 pins and with its supply at the bump points. The figures below come from the
-whole sign-off runs of runs record "Closure at 833 ps" on the layouts of
-release 2.0, at each grade, with power taken at the typical corner on the
+whole sign-off runs of runs record "Macro clock gates" on the layouts of
+release 2.1, at each grade, with power taken at the typical corner on the
 workload run. The 1.2 GHz grade's limits take the macro power at 941/833
-times the specification's.
+times the specification's, and hold each level's power at 833 ps to release
+2.0's at 941 ps (20.4, 105.4 and 204.1 mW).
 
 .. list-table::
    :header-rows: 1
@@ -564,28 +566,33 @@ times the specification's.
      - Power at the workload, 941 / 833 ps
    * - lane
      - 0.5%
-     - 0.24% (``VDD``, 1.70 mV)
-     - 0.27% (``VDD``, 1.92 mV)
-     - 20.4 / 22.9 mW
+     - 0.14% (``VSS``, 1.00 mV)
+     - 0.16% (``VSS``, 1.13 mV)
+     - 16.9 / 18.9 mW
    * - exchange
      - 0.5%
-     - 0.31% (``VDD``, 2.20 mV)
-     - 0.35% (``VDD``, 2.48 mV)
-     - 105.4 / 118.9 mW
+     - 0.28% (``VDD``, 1.94 mV)
+     - 0.31% (``VDD``, 2.17 mV)
+     - 85.0 / 95.3 mW
    * - slice, base
      - 2.5%
-     - 1.74% (``VSS``, 12.2 mV)
-     - 1.96% (``VSS``, 13.7 mV)
-     - 204.1 / 229.7 mW
+     - 1.57% (``VDD``, 11.0 mV)
+     - 1.77% (``VDD``, 12.4 mV)
+     - 169.8 / 190.3 mW
    * - slice, reduced
      - 2.5%
-     - 1.62% (``VDD``, 11.4 mV)
-     - 1.86% (``VDD``, 13.1 mV)
-     - 204.2 / 229.8 mW
+     - 1.82% (``VDD``, 12.8 mV)
+     - 2.06% (``VDD``, 14.4 mV)
+     - 170.0 / 190.5 mW
 
 The slice's power counts each partition copy with the power of its own run
 at the same grade. The worst drops at the top and inside the exchange add up
-to at most 2.31%, in the base revision at 833 ps.
+to at most 2.37%, in the reduced revision at 833 ps. Release 2.0 drew 20.4 /
+22.9 mW a lane, 105.4 / 118.9 mW in the exchange and 204.1 / 229.7 mW a
+slice, and the difference is the macro clock gates' (specification, Power at
+the 1.2 GHz grade). Note that the locked macro figures (4 and 6 mW a macro,
+4.52 and 6.78 mW at 833 ps) are added to every macro whatever its clock
+does, on top of the kit views' gated power.
 
 Supply pins of the abstracts
 ----------------------------
@@ -682,7 +689,7 @@ Estimates
 ---------
 
 The figures below come from the whole sign-off runs of runs record
-"Closure at 833 ps" on the layouts of release 2.0, and the flat figures from
+"Macro clock gates" on the layouts of release 2.1, and the flat figures from
 the project's flat timing check on the same layouts. All of them are
 estimates. Hold reads the same at both grades.
 
@@ -695,30 +702,30 @@ estimates. Hold reads the same at both grades.
      - Slice, base
      - Slice, reduced
    * - worst setup slack at SS, 941 ps
-     - +106.4 ps
-     - +67.8 ps
-     - +61.7 ps
-     - +76.7 ps
+     - +114.1 ps
+     - +75.3 ps
+     - +87.1 ps
+     - +110.3 ps
    * - worst setup slack at SS, 833 ps
-     - +37.6 ps
-     - +27.7 ps
-     - +7.7 ps
-     - +11.8 ps
+     - +50.9 ps
+     - +50.5 ps
+     - +33.1 ps
+     - +51.1 ps
    * - worst hold slack at FF
-     - +6.3 ps
-     - +9.7 ps
-     - +11.8 ps
-     - +11.6 ps
+     - +5.9 ps
+     - +6.1 ps
+     - +8.2 ps
+     - +10.5 ps
    * - flat setup at SS, 941 / 833 ps
      -
      -
-     - +60.3 / +6.3 ps
-     - +70.2 / +5.3 ps
+     - +82.8 / +28.8 ps
+     - +103.8 / +44.6 ps
    * - flat hold at FF
      -
      -
-     - +8.2 ps
-     - +8.2 ps
+     - +6.6 ps
+     - +6.6 ps
 
 Every timing figure that touches the SRAM or the register file rests on
 their typical views. The slice's timing is read through the partitions'
