@@ -56,7 +56,12 @@ release 2.0:
   judged and not taken, since each gives under 1% of the slice's power
   (runs record "Register gating and power recovery").
 
-RELEASE_RUN_PARAGRAPH
+All eight configurations ended SIGNOFF PASS in the working tree's whole runs
+of 74c2098's layouts, the three power goals included, and `make checks`
+passed 24 of 24 with flat timing, clock skew and latency at both periods
+(runs record "Macro clock gates"). The figures below are those runs'. A
+fresh clone of 74c2098 runs `make signoff RELEASE=1` (runs record "Release
+2.1").
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -101,7 +106,7 @@ slice), against 14.7 W in release 2.0 and 13.1 W at 1.0625 GHz.
 ### Closed
 
 - All eight configurations pass sign-off with the release bars from a
-  fresh clone of RELEASE_COMMIT, the three power goals of the 1.2 GHz grade
+  fresh clone of 74c2098, the three power goals of the 1.2 GHz grade
   included, with nothing open ([signoff/pending](signoff/pending) is
   empty), and `make checks` passes with flat timing, clock skew and latency
   run at both grades.
