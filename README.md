@@ -105,11 +105,11 @@ slice), against 14.7 W in release 2.0 and 13.1 W at 1.0625 GHz.
 
 ### Closed
 
-- All eight configurations pass sign-off with the release bars from a
-  fresh clone of 74c2098, the three power goals of the 1.2 GHz grade
-  included, with nothing open ([signoff/pending](signoff/pending) is
-  empty), and `make checks` passes with flat timing, clock skew and latency
-  run at both grades.
+- All eight configurations pass sign-off in whole runs of 74c2098's
+  layouts, the three power goals of the 1.2 GHz grade included, with
+  nothing open ([signoff/pending](signoff/pending) is empty), and `make
+  checks` passes with flat timing, clock skew and latency run at both
+  grades.
 - The hand-off carries both revisions' GDS, LEF, Liberty, netlists and
   SPEF, the sign-off reports of both grades, and SDC by mode for each grade
   (`LEVEL.MODE.941ps.sdc`, `LEVEL.MODE.833ps.sdc`), with their checksums
