@@ -249,3 +249,96 @@ latency, and 541 in the exchange against 451. That costs 0.12 and 0.08 mW.
 The cause was not traced further. The top's own cells drew 0.14 mW more, on
 a new layout of the top built against the new partition views (21,067
 cells at its finish against 20,286).
+
+Whole sign-off runs
+-------------------
+
+All eight configurations ran whole in the working tree on these layouts,
+with ``--record``, four at a time at ``-j 3``. The first runs of
+``lane-1200`` and ``exchange-1200`` failed only at goals, because the
+pending rows of their power goals were still listed once the goals were
+met:
+
+::
+
+    fail pending/power_mw: nothing fails under the pending row lane-1200:goals:power_mw: remove the row
+    SIGNOFF FAIL lane-1200 (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rows were removed (commit daa3cc0) and both ran again, then the four
+slice configurations:
+
+::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS exchange: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lane-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS exchange-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS slice-reduced: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS slice-1200-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS slice-1200-reduced: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures, release 2.0 against 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Exchange
+     - Slice, base
+     - Slice, reduced
+   * - power at 833 ps (goal)
+     - 22.89 / 18.92 mW (20.4)
+     - 118.94 / 95.27 mW (105.4)
+     - 229.70 / 190.27 mW (204.1)
+     - 229.85 / 190.53 mW (204.1)
+   * - power at 941 ps
+     - 20.40 / 16.93 mW
+     - 105.45 / 84.95 mW
+     - 204.10 / 169.82 mW
+     - 204.23 / 170.05 mW
+   * - worst setup at SS, 833 ps
+     - +37.6 / +50.9 ps
+     - +27.7 / +50.5 ps
+     - +7.7 / +33.1 ps
+     - +11.8 / +51.1 ps
+   * - worst setup at SS, 941 ps
+     - +106.4 / +114.1 ps
+     - +67.8 / +75.3 ps
+     - +61.7 / +87.1 ps
+     - +76.7 / +110.3 ps
+   * - worst hold at FF
+     - +6.3 / +5.9 ps
+     - +9.7 / +6.1 ps
+     - +11.8 / +8.2 ps
+     - +11.6 / +10.5 ps
+   * - IR drop at 833 ps
+     - 0.27% / 0.16%
+     - 0.35% / 0.31%
+     - 1.96% / 1.77%
+     - 1.86% / 2.06%
+   * - port skew of ``clk``
+     - 2.9 / 6.6 ps
+     - 9.8 / 25.5 ps
+     - 30.8 / 32.4 ps
+     - 26.9 / 26.7 ps
+
+The setup slacks at the top rose at 833 ps, on the new top layouts. The
+reduced revision's IR drop rose from 1.86% to 2.06% of its 2.5% at less
+power; its worst point moved from the south-east corner (x = 323 um, y = 34
+um) to a cluster of slew buffers on the east edge (x = 320 um, y = 108 um).
+That was read off sign-off's voltage map and not traced further.
+
+``make checks`` passed 24 of 24, with flat timing, clock skew and latency
+at both periods, and the reduced revision's layout, scan, clock skew and
+flat timing checks and both floorplan checks passed:
+
+::
+
+    timing: PASS flat timing of base, setup and hold in both modes at SS and FF at 941 833 ps
+    skew: PASS clock skew of base, group means within 25 ps at SS FF at 941 833 ps
+    latency: PASS 3968 beats written 13 to 13 cycles after their handshake (limit 15)
+    checks: 24 passed, 0 failed
+
+Not checked: power at SS or FF, since sign-off judges power at TT only; the
+gates' effect on the other three lanes, which the flow's report and
+sign-off both take as equal to lane XI's.
