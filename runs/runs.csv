@@ -75,3 +75,7 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 022,slice,sign-off PASS (slice-1200-reduced; 190.526 mW at 833 ps),7503d51,+51.1,0,+10.5,,0,73.8,16278,022-macro-clock-gates.rst
 023,lane,power recovery trial on the routed lane (flow's extraction; 19.003 mW),274cec0,+22.9,0,+6.2,,,51.7,9758,023-register-gating-and-recovery.rst
 023,exchange,power recovery trial on the routed exchange (flow's extraction; 95.317 mW),274cec0,+20.1,0,+6.6,,,45.1,20687,023-register-gating-and-recovery.rst
+024,lane,release sign-off PASS (fresh clone; lane-1200; 18.922 mW),74c2098,+50.9,0,+5.9,,0,51.7,9107,024-release-2.1.rst
+024,exchange,release sign-off PASS (fresh clone; exchange-1200; 95.267 mW),74c2098,+50.5,0,+6.1,,0,45.3,17777,024-release-2.1.rst
+024,slice,release sign-off PASS (fresh clone; slice-1200-base; 190.273 mW),74c2098,+33.1,0,+8.2,,0,67.8,16384,024-release-2.1.rst
+024,slice,release sign-off PASS (fresh clone; slice-1200-reduced; 190.526 mW),74c2098,+51.1,0,+10.5,,0,73.8,16278,024-release-2.1.rst

@@ -56,12 +56,14 @@ release 2.0:
   judged and not taken, since each gives under 1% of the slice's power
   (runs record "Register gating and power recovery").
 
-All eight configurations ended SIGNOFF PASS in the working tree's whole runs
-of 74c2098's layouts, the three power goals included, and `make checks`
-passed 24 of 24 with flat timing, clock skew and latency at both periods
-(runs record "Macro clock gates"). The figures below are those runs'. A
-fresh clone of 74c2098 runs `make signoff RELEASE=1` (runs record "Release
-2.1").
+A fresh clone of 74c2098 ran `make signoff RELEASE=1` in 77 minutes: all
+eight configurations ended SIGNOFF PASS with the release bars, the three
+power goals of the 1.2 GHz grade included, `make checks` passed 24 of 24
+with flat timing, clock skew and latency at both periods, the reduced
+revision's checks and both floorplan checks passed, and every GDS equalled
+the working tree's (runs record "Release 2.1"). The figures below are that
+run's, which equalled the working tree's recorded runs (runs record "Macro
+clock gates") to the last digit.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -72,7 +74,7 @@ and the second the reduced one's.
 
 | Target | Specification | 1.0625 GHz grade, 941 ps: runs `lane`, `exchange`, `slice-base`, `slice-reduced` | 1.2 GHz grade, 833 ps: runs `lane-1200`, `exchange-1200`, `slice-1200-base`, `slice-1200-reduced` | Check |
 |---|---|---|---|---|
-| Power at the workload | at 833 ps at most 20.4 / 105.4 / 204.1 mW (lane / exchange / slice) | lane 16.9 mW, exchange 85.0 mW, slice 169.8 / 170.0 mW (est.) | lane 18.9 mW, exchange 95.3 mW, slice 190.3 / 190.5 mW (est.) | sign-off, power and goals |
+| Power at the workload | at 833 ps at most 20.4 / 105.4 / 204.1 mW (lane / exchange / slice), release 2.0's at 941 ps | lane 16.9 mW, exchange 85.0 mW, slice 169.8 / 170.0 mW (est.) | lane 18.9 mW, exchange 95.3 mW, slice 190.3 / 190.5 mW (est.) | sign-off, power and goals |
 | Setup at SS, func | slack >= 0 | lane +114.1 ps, exchange +75.3 ps, slice +87.1 / +110.3 ps; flat +82.8 / +103.8 ps (est.) | lane +50.9 ps, exchange +50.5 ps, slice +33.1 / +51.1 ps; flat +28.8 / +44.6 ps (est.) | sign-off, slack; `make check-flat-timing` |
 | Hold at FF | slack >= 0 | lane +5.9 ps, exchange +6.1 ps, slice +8.2 / +10.5 ps; flat +6.6 / +6.6 ps (est.) | the same | sign-off, slack; `make check-flat-timing` |
 | Port registers' clock arrivals at SS | within 5% of the period of their mean | 32.4 / 26.7 ps of 47.05 ps | 32.4 / 26.7 ps of 41.65 ps | sign-off, clocks |
@@ -105,11 +107,11 @@ slice), against 14.7 W in release 2.0 and 13.1 W at 1.0625 GHz.
 
 ### Closed
 
-- All eight configurations pass sign-off in whole runs of 74c2098's
-  layouts, the three power goals of the 1.2 GHz grade included, with
-  nothing open ([signoff/pending](signoff/pending) is empty), and `make
-  checks` passes with flat timing, clock skew and latency run at both
-  grades.
+- All eight configurations pass sign-off with the release bars from a
+  fresh clone of 74c2098, the three power goals of the 1.2 GHz grade
+  included, with nothing open ([signoff/pending](signoff/pending) is
+  empty), and `make checks` passes with flat timing, clock skew and latency
+  run at both grades.
 - The hand-off carries both revisions' GDS, LEF, Liberty, netlists and
   SPEF, the sign-off reports of both grades, and SDC by mode for each grade
   (`LEVEL.MODE.941ps.sdc`, `LEVEL.MODE.833ps.sdc`), with their checksums
