@@ -236,3 +236,8 @@ hex digits of SHA-256; the folders' ``SHA256SUMS`` hold them whole):
 
 Each folder also holds the sign-off reports of both grades under
 ``reports/`` (135 files listed in ``SHA256SUMS`` in all).
+
+CI (``bash .ci/run`` with an empty ``HOME``) in a clean clone of 7558311,
+alone on the machine, passed 25 of 25 steps in 15.9 minutes (952 s). On
+daa3cc0, beside two slice sign-off runs and the project's checks, it had
+passed the same steps in 19.1 minutes.
