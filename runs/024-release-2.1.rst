@@ -235,7 +235,8 @@ hex digits of SHA-256; the folders' ``SHA256SUMS`` hold them whole):
      - 688f94d36891b275
 
 Each folder also holds the sign-off reports of both grades under
-``reports/`` (135 files listed in ``SHA256SUMS`` in all).
+``reports/``. Each folder's ``SHA256SUMS`` lists 134 files (135 with
+itself, which it does not list).
 
 CI (``bash .ci/run`` with an empty ``HOME``) in a clean clone of 7558311,
 alone on the machine, passed 25 of 25 steps in 15.9 minutes (952 s). On
