@@ -311,12 +311,35 @@ outside a read access phase.
      - 0
      - ``SOF_ERRORS`` in 7:0, ``CURRENT_SET`` in bit 8, ``CONFIGURED`` in
        bit 9
+   * - 0x014
+     - ``STORE_CTRL``
+     - RW
+     - 0x1
+     - bit 0 ``ERASE`` (1 erase a failing half, 0 count it only and demap it
+       as read); bit 1 ``INVERT`` (write 1 to request one frame with inverted
+       parity, reads 1 until the core has taken the set that carries it)
+   * - 0x018
+     - ``STATUS2``
+     - RO
+     - 0
+     - failing halves read from the store, per lane: XI in 7:0, XQ 15:8,
+       YI 23:16, YQ 31:24
 
 Writing ``COMMIT`` copies ``NSCALE`` and ``PRIOR`` to the core as one table set
 (see Table sets in the specification). A commit made while ``BUSY`` is high is
 held and sent after the transfer in flight, with the register values at that
 time. ``BUSY`` falls when the core has taken the set, which can take up to
 eight periods while both sets are in use.
+
+``ERASE`` belongs to the table set like ``NSCALE`` and ``PRIOR``: it goes to
+the core with every transfer and a frame is read on its feedback pass with the
+``ERASE`` of its first pass's set (see Store parity and erasure in the
+specification). ``INVERT`` goes only with the transfer of the next commit. The
+core writes the first frame that starts with that set with both parity bits of
+every word inverted, so that all 64 words of that frame fail in both halves on
+its feedback read, and then drops the request. ``INVERT`` reads 0 again once
+the core has taken the set, which is also when ``BUSY`` falls. Bits 31:2 of
+``STORE_CTRL`` read 0 and ignore writes.
 
 The status registers are a snapshot of the core's counters, renewed
 continuously across the status handshake and a few cycles old when read. The
@@ -340,6 +363,10 @@ counters reset with the core.
    * - ``SOF_ERRORS``
      - beats discarded or start-of-frame flags ignored, on either input
      - 8, holds at 255
+   * - ``STATUS2`` fields
+     - halves of the lane that failed the parity check on a feedback read,
+       up to two a cycle
+     - 8 each, hold at 255
 
 ``CURRENT_SET`` is the table set used by new first-pass frames, and
 ``CONFIGURED`` is 1 once the core has taken a set after its reset.
@@ -386,6 +413,29 @@ Where requests meet
      - The request falls. The core takes the held data only while it still
        sees the request, and the data do not change until the handshake is
        idle on both sides.
+   * - ``INVERT`` written and ``COMMIT`` while ``BUSY``
+     - The commit is held, and the transfer launched after the one in flight
+       carries ``INVERT`` with the register values at its launch. ``INVERT``
+       reads 1 until the core has taken that transfer.
+   * - ``ERASE`` changed between a frame's two passes
+     - The frame is read with the ``ERASE`` of its first pass's set. The new
+       value acts on frames that start after its set has become current.
+   * - Failing read in the last beat of a feedback slot, then a decoder stall
+     - Counted once. The event does not repeat while the lane's stages hold.
+   * - Failing read in the last beat of a feedback slot, then a core reset
+     - Counted once before the reset clears the counts, and never after it.
+   * - Core reset with ``INVERT`` taken by the core and not yet used
+     - The request is dropped, and no frame is written with inverted parity.
+   * - APB reset alone with ``INVERT`` pending
+     - ``STORE_CTRL`` returns to 0x1. A request not yet sent is dropped. A set
+       that the core has already taken keeps its request, and exactly one
+       frame is written with inverted parity. A transfer in flight is taken or
+       not as for any table transfer.
+   * - A frame with failing halves whose feedback pass is missed
+     - The frame is never read, so nothing is checked or counted for it.
+       ``MISSED`` counts it as for any frame.
+   * - Two flipped bits in one half
+     - Not detected. The half is demapped as read and not counted.
 
 Partition signals
 -----------------
@@ -437,11 +487,46 @@ Top to lanes
      - 32 each
      - static
      - the prior penalties in each set
+   * - ``tbl_store0``, ``tbl_store1``
+     - 2 each
+     - static
+     - ``ERASE`` in bit 0 and ``INVERT`` in bit 1 of each set
 
 The lane registers ``in_data`` at edge 0 in every cycle and the control at
 edge 1. A set's table values are stable from one edge before the first issue
 that uses it until eight edges after the last, and the lane registers them at
 most three times before their use at edge 5.
+
+``INVERT`` is the one exception to static tables. The top clears a set's
+``INVERT`` at edge 1 of the first first-pass beat issued with that set (beat 0
+of the frame), and the lane takes the bit for the whole frame from its table
+register at edge 1 of that beat.
+
+Lanes to top
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Edge
+     - Meaning
+   * - ``store_error``
+     - 2
+     - 3
+     - the low (bit 0) or high (bit 1) half of a feedback read failed its
+       parity check
+
+``store_error`` leaves a register on the lane's free-running clock that the
+check feeds only in the cycle of a valid feedback beat. It is high for exactly
+one cycle for each failing half and low otherwise. It does not stay high while
+the lane's stages hold, and it is known from the second edge after the issue
+control is known, so after a core reset or a scan shift. The top adds 0 to 2
+events a lane in every cycle without further conditions.
+
+No port of the slice changes in release 3.0, and the latency of 13 cycles and
+the throughput of two samples a dimension a cycle stay as they were.
 
 Lanes and exchange
 ~~~~~~~~~~~~~~~~~~

@@ -39,7 +39,7 @@ Levels and units
      - ``dmp_lane``
      - 4
      - 21,000
-     - 2 ``fakeram7_256x32`` (sample store)
+     - 2 ``fakeram7_256x34`` (sample store)
      - 52%
      - M1-M5
    * - exchange
@@ -65,8 +65,8 @@ parameter overrides. It is 12, the width whose lane came nearest the planned
 size at the first synthesis (see the runs record).
 
 Each lane holds an input register, the sample store (``dmp_sample_store``, two
-SRAMs behind one wrapper), four demap engines (``dmp_demap_engine``, one sample
-a cycle each) and an output register. The exchange holds the interleaver (write
+SRAMs behind one wrapper), the parity check, four demap engines
+(``dmp_demap_engine``, one sample a cycle each) and an output register. The exchange holds the interleaver (write
 crossbar, four banks, sequential read-out and the output buffer toward the
 decoder) and the de-interleaver (sequential write from the decoder, four banks
 and the read crossbar toward the lanes). Each bank is a ``fakeregfile_128x64``
@@ -173,6 +173,59 @@ For each sample the engine computes, with every step exact in integers:
 At 9 to 11 bits the limit cuts a metric only at extreme scales, priors and a
 priori LLRs. The reference model applies the same limits bit for bit at any
 width from 9 to 12.
+
+Store parity and erasure
+------------------------
+
+From release 3.0 every word of the sample store carries two parity bits, so
+that a bit flipped while a sample waits for its feedback pass does not reach
+the decoder as a confident but wrong LLR. Release 2.1 and earlier store the
+32-bit word alone in ``fakeram7_256x32`` macros and have none of this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the stored word
+     - Content
+   * - 31:0
+     - the four samples, sample ``j`` in ``8j+7:8j``
+   * - 32
+     - even parity of bits 15:0 (samples 0 and 1, the low half)
+   * - 33
+     - even parity of bits 31:16 (samples 2 and 3, the high half)
+
+A first pass writes the word with its parity and demaps as before. A feedback
+read checks both halves. A half fails when the exclusive OR of its 16 data bits
+and its parity bit is 1. An even number of flipped bits in a half is not
+detected, and its samples are demapped as read.
+
+The outcome of a failing half depends on the bit ``ERASE`` of the frame's
+table set (see Table sets). With ``ERASE`` at 1 the half is erased: both of its
+samples are demapped as if their channel value ``y`` and noise scale ``s``
+were both 0, so that ``t = 0`` and ``c[m] = p[m]``, and each point's metric is
+
+``M = sat(q - p[m])``
+
+with the prior and a priori terms alone. A channel value of 0 alone is not an
+erasure, because the energy term still favours the small amplitudes. At the
+reset scale of 64, zero priors and zero a priori LLRs a sample of ``y = 0``
+gives ``E0 = 0`` and ``E1 = E2 = +15``, while an erased sample gives 0 for all
+three. With ``ERASE`` at 0 the half is demapped as read. In both cases every
+failing half is counted for software (``STATUS2``, see the interface
+specification), and first passes are never checked.
+
+The bit ``INVERT`` of a table set is a self-test request. The first frame
+whose first pass uses that set is written with both parity bits of every word
+inverted, so that every half of that frame fails on its feedback read (128
+halves a lane). The core clears the request once that frame has started, so
+it acts on exactly one frame.
+
+The check sits in the cycle after the SRAM read, beside the store output
+register, and adds no stage, so the latency stays 13 cycles. Its two erase
+flags travel with the samples. The check zeroes the channel values of an
+erased half as they enter the store output register, and the energy stage
+takes ``p[m]`` in place of ``c[m]`` for that half, so the noise scale's path
+into the scaled sample is not touched.
 
 Data flow and schedule
 ----------------------
@@ -314,7 +367,7 @@ leaves a register and enters a register.
      - de-interleaver bank read
      -
    * - 3
-     - store output register
+     - store output register, parity check and erase flags
      - read crossbar register, drives the lanes
      -
    * - 4
@@ -322,7 +375,7 @@ leaves a register and enters a register.
      -
      -
    * - 5
-     - multiples of ``t``, terms ``c`` and ``q``
+     - multiples of ``t``, terms ``c`` (``p`` for an erased half) and ``q``
      -
      -
    * - 6
@@ -553,6 +606,14 @@ load waits while any stored frame that still waits for its feedback pass uses
 that set, or while a beat that uses it is still ahead of the metric stage. A
 load into a set that is not yet current replaces it. Both sets are sent to the
 lanes, and every issue carries the tag of the set that it uses.
+
+A set holds the noise scales, the prior penalties and the store bits ``ERASE``
+and ``INVERT``. A frame is therefore read on its feedback pass with the
+``ERASE`` of its first pass's set, whatever was committed in between. ``INVERT``
+travels with the set to the core but is cleared there once the first frame
+written with that set has started, and a core reset clears it as well. A later
+load of the same set before any frame has used it replaces the request with
+the new transfer's ``INVERT``.
 
 Clocks, resets and modes
 ------------------------
