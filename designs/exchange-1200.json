@@ -64,7 +64,7 @@
   "model": "model/dmp_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_256x32"
+    "fakeram7_256x34"
   ],
   "platform": "asap7",
   "flow": {

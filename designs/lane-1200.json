@@ -59,7 +59,7 @@
   "spec": "doc/plan.rst",
   "model": "model/dmp_model.sv",
   "macros": [
-    "fakeram7_256x32",
+    "fakeram7_256x34",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

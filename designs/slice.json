@@ -76,7 +76,7 @@
   "macros": [
     "dmp_lane",
     "dmp_exchange",
-    "fakeram7_256x32",
+    "fakeram7_256x34",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

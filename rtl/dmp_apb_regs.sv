@@ -20,9 +20,15 @@ module dmp_apb_regs (
   output logic        commit,
   input  logic        busy,
 
+  // Store control
+  output logic        erase,
+  output logic        invert,
+  input  logic        invert_taken,
+
   // Status snapshot
   input  logic [31:0] status0,
-  input  logic [9:0]  status1
+  input  logic [9:0]  status1,
+  input  logic [31:0] status2
 );
 
   localparam logic [11:0] CTRL_ADDR = 12'h000;
@@ -30,6 +36,8 @@ module dmp_apb_regs (
   localparam logic [11:0] PRIOR_ADDR = 12'h008;
   localparam logic [11:0] STATUS0_ADDR = 12'h00C;
   localparam logic [11:0] STATUS1_ADDR = 12'h010;
+  localparam logic [11:0] STORE_CTRL_ADDR = 12'h014;
+  localparam logic [11:0] STATUS2_ADDR = 12'h018;
 
   logic access;
   logic select_ctrl;
@@ -37,6 +45,8 @@ module dmp_apb_regs (
   logic select_prior;
   logic select_status0;
   logic select_status1;
+  logic select_store_ctrl;
+  logic select_status2;
   logic mapped;
   logic writable;
   logic write;
@@ -49,8 +59,10 @@ module dmp_apb_regs (
   assign select_prior = paddr == PRIOR_ADDR;
   assign select_status0 = paddr == STATUS0_ADDR;
   assign select_status1 = paddr == STATUS1_ADDR;
-  assign writable = select_ctrl | select_nscale | select_prior;
-  assign mapped = writable | select_status0 | select_status1;
+  assign select_store_ctrl = paddr == STORE_CTRL_ADDR;
+  assign select_status2 = paddr == STATUS2_ADDR;
+  assign writable = select_ctrl | select_nscale | select_prior | select_store_ctrl;
+  assign mapped = writable | select_status0 | select_status1 | select_status2;
   assign write = access & pwrite & writable;
 
   // Table registers
@@ -70,6 +82,19 @@ module dmp_apb_regs (
 
   assign commit = write & select_ctrl & pwdata[0];
 
+  // Store control. A self-test request stays set until the core has taken the transfer that carries it.
+  always_ff @(posedge pclk) begin
+    if (rst) begin
+      erase <= 1'b1;
+      invert <= 1'b0;
+    end else if (write & select_store_ctrl) begin
+      erase <= pwdata[0];
+      invert <= pwdata[1];
+    end else if (invert_taken) begin
+      invert <= 1'b0;
+    end
+  end
+
   // Read back
   always_comb begin
     read_data = '0;
@@ -87,6 +112,12 @@ module dmp_apb_regs (
     end
     if (select_status1) begin
       read_data[9:0] = status1;
+    end
+    if (select_store_ctrl) begin
+      read_data[1:0] = {invert, erase};
+    end
+    if (select_status2) begin
+      read_data = status2;
     end
   end
 

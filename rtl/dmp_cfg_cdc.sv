@@ -7,14 +7,17 @@ module dmp_cfg_cdc (
   input  logic        commit,
   input  logic [31:0] nscale,
   input  logic [31:0] prior,
+  input  logic        erase,
+  input  logic        invert,
   output logic        busy,
+  output logic        invert_taken,
 
   // Core side
   input  logic        clk,
   input  logic        core_request,
   input  logic        cfg_ack,
   output logic        cfg_request,
-  output logic [63:0] cfg_data
+  output logic [65:0] cfg_data
 );
 
   logic ack_seen;
@@ -25,6 +28,8 @@ module dmp_cfg_cdc (
   logic request_q;
   logic idle;
   logic launch;
+  logic commit_q;
+  logic invert_sent_q;
 
   // Synchronize the acknowledge and the core's own request
   dmp_sync u_ack_sync (
@@ -75,12 +80,36 @@ module dmp_cfg_cdc (
     end
   end
 
+  // Send a self-test request only with a commit, never with a transfer that the core asked for
+  always_ff @(posedge pclk) begin
+    if (apb_rst) begin
+      commit_q <= 1'b0;
+    end else if (commit) begin
+      commit_q <= 1'b1;
+    end else if (launch) begin
+      commit_q <= 1'b0;
+    end
+  end
+
   // Load the held data only while both sides are idle
   always_ff @(posedge pclk) begin
     if (launch) begin
-      cfg_data <= {prior, nscale};
+      cfg_data <= {invert & commit_q, erase, prior, nscale};
     end
   end
+
+  // Report a self-test request as taken once the core acknowledges its transfer
+  always_ff @(posedge pclk) begin
+    if (apb_rst) begin
+      invert_sent_q <= 1'b0;
+    end else if (launch) begin
+      invert_sent_q <= invert & commit_q;
+    end else if (invert_taken) begin
+      invert_sent_q <= 1'b0;
+    end
+  end
+
+  assign invert_taken = invert_sent_q & request_q & ack_seen;
 
   assign busy = pending_q | request_q | ack_seen;
 

@@ -19,6 +19,11 @@ module dmp_lane
   input  logic [SCALE_WIDTH-1:0]     tbl_scale1,
   input  logic [4*PRIOR_WIDTH-1:0]   tbl_prior0,
   input  logic [4*PRIOR_WIDTH-1:0]   tbl_prior1,
+  input  logic [1:0]                 tbl_store0,
+  input  logic [1:0]                 tbl_store1,
+
+  // Failing halves of a feedback read
+  output logic [STORE_HALVES-1:0]    store_error,
 
   // LLR buses to and from the exchange
   input  logic [LANE_LLR_WIDTH-1:0]  apr_data,
@@ -39,7 +44,17 @@ module dmp_lane
   logic [LANE_DATA_WIDTH-1:0]            input_word;
   logic [LANE_DATA_WIDTH-1:0]            sample_word;
   logic [LANE_DATA_WIDTH-1:0]            delayed_word;
-  logic [LANE_DATA_WIDTH-1:0]            read_word;
+  logic [STORE_WORD_WIDTH-1:0]           read_word;
+  logic [STORE_WORD_WIDTH-1:0]           write_word;
+  logic [STORE_HALVES-1:0]               write_parity;
+  logic [STORE_HALVES-1:0]               read_failed;
+  logic [STORE_HALVES-1:0]               erase;
+  logic [STORE_HALVES-1:0]               erase_edge3;
+  logic [STORE_HALVES-1:0]               erase_edge4;
+  logic [1:0]                            store_table [SETS];
+  logic                                  frame_start;
+  logic                                  invert;
+  logic                                  invert_frame;
   logic [LANE_DATA_WIDTH-1:0]            store_word;
   logic [STORE_ADDR_WIDTH-1:0]           store_address;
   logic [LAST_STAGE-1:1]                 beat_valid;
@@ -56,7 +71,7 @@ module dmp_lane
   logic [SCALE_WIDTH-1:0]                scale_table [SETS];
   logic [AMPLITUDES-1:0][PRIOR_WIDTH-1:0] prior_table [SETS];
   logic [SCALE_WIDTH-1:0]                scale;
-  logic [AMPLITUDES-1:0][ENERGY_WIDTH-1:0] energy;
+  logic [AMPLITUDES-1:0][ENERGY_WIDTH-1:0] energy [STORE_HALVES];
   logic [LANE_LLR_WIDTH-1:0]             apriori_word;
 
   // Energy and prior term c = floor(A * A * s / 32) + p
@@ -101,6 +116,23 @@ module dmp_lane
     );
   end
 
+  // Invert the parity of a self-test frame, taking the request at its first beat
+  assign frame_start = store_address[BEAT_INDEX_WIDTH-1:0] == '0;
+  assign invert = frame_start ? store_table[set_edge1][1] : invert_frame;
+
+  always_ff @(posedge stage_clk[2]) begin
+    if (~pass_edge1) begin
+      invert_frame <= invert;
+    end
+  end
+
+  // Add the parity of each half
+  for (genvar half = 0; half < STORE_HALVES; half++) begin : g_write_parity
+    assign write_parity[half] = ^sample_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH] ^ invert;
+  end
+
+  assign write_word = {write_parity, sample_word};
+
   // Write or read the store
   dmp_sample_store u_store (
     .clk          (clk),
@@ -108,7 +140,7 @@ module dmp_lane
     .enable       (beat_valid[1]),
     .write_enable (~pass_edge1),
     .address      (store_address),
-    .write_data   (sample_word),
+    .write_data   (write_word),
     .read_data    (read_word)
   );
 
@@ -125,11 +157,34 @@ module dmp_lane
     scale_table[1] <= tbl_scale1;
     prior_table[0] <= tbl_prior0;
     prior_table[1] <= tbl_prior1;
+    store_table[0] <= tbl_store0;
+    store_table[1] <= tbl_store1;
+  end
+
+  // Check both halves of a feedback read
+  for (genvar half = 0; half < STORE_HALVES; half++) begin : g_check
+    assign read_failed[half] = ^read_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH]
+                             ^ read_word[LANE_DATA_WIDTH+half];
+    assign erase[half] = pass_edge2 & read_failed[half] & store_table[set_edge2][0];
+  end
+
+  // Pulse the error flags on the free-running clock, since the stage registers hold through stalls
+  always_ff @(posedge clk) begin
+    store_error <= {STORE_HALVES{beat_valid[2] & pass_edge2}} & read_failed;
   end
 
   // Pick the sample word of a first pass or the stored word
   always_ff @(posedge stage_clk[3]) begin
-    store_word <= pass_edge2 ? read_word : delayed_word;
+    for (int half = 0; half < STORE_HALVES; half++) begin
+      if (erase[half]) begin
+        store_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH] <= '0;
+      end else if (pass_edge2) begin
+        store_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH] <= read_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH];
+      end else begin
+        store_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH] <= delayed_word[STORE_HALF_WIDTH*half +: STORE_HALF_WIDTH];
+      end
+    end
+    erase_edge3 <= erase;
     scale <= scale_table[set_edge2];
     pass_edge3 <= pass_edge2;
     set_edge3 <= set_edge2;
@@ -138,18 +193,20 @@ module dmp_lane
   // Take the a priori LLRs
   always_ff @(posedge stage_clk[4]) begin
     apriori_word <= apr_data;
+    erase_edge4 <= erase_edge3;
     pass_edge4 <= pass_edge3;
     set_edge4 <= set_edge3;
   end
 
-  // Compute c for both sets and select the beat's set
+  // Compute c for both sets and select the beat's set. An erased half takes
+  // the prior penalty alone, as if its scale were 0.
   for (genvar m = 0; m < AMPLITUDES; m++) begin : g_energy
     localparam int SQUARE = (2 * m + 1) * (2 * m + 1);
     localparam int WIDTH = $clog2(SQUARE * (2 ** SCALE_WIDTH - 1) / 32 + 2 ** PRIOR_WIDTH);
 
       // Size each term to its largest value, so that no register bit is always 0
     logic [WIDTH-1:0] table_term [SETS];
-    logic [WIDTH-1:0] selected;
+    logic [WIDTH-1:0] selected [STORE_HALVES];
 
     always_ff @(posedge clk) begin
       for (int set = 0; set < SETS; set++) begin
@@ -157,11 +214,17 @@ module dmp_lane
       end
     end
 
-    always_ff @(posedge stage_clk[5]) begin
-      selected <= table_term[set_edge4];
-    end
+    for (genvar half = 0; half < STORE_HALVES; half++) begin : g_half
+      always_ff @(posedge stage_clk[5]) begin
+        if (erase_edge4[half]) begin
+          selected[half] <= WIDTH'(prior_table[set_edge4][m]);
+        end else begin
+          selected[half] <= table_term[set_edge4];
+        end
+      end
 
-    assign energy[m] = ENERGY_WIDTH'(selected);
+      assign energy[half][m] = ENERGY_WIDTH'(selected[half]);
+    end
   end
 
   // Demap the four samples
@@ -172,7 +235,7 @@ module dmp_lane
       .scale     (scale),
       .apriori   (apriori_word[GROUP_WIDTH*j +: GROUP_WIDTH]),
       .feedback  (pass_edge4),
-      .energy    (energy),
+      .energy    (energy[j * STORE_HALVES / LANE_SAMPLES]),
       .extrinsic (ext_data[GROUP_WIDTH*j +: GROUP_WIDTH])
     );
   end

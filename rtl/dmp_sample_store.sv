@@ -8,8 +8,8 @@ module dmp_sample_store
   input  logic                        enable,
   input  logic                        write_enable,
   input  logic [STORE_ADDR_WIDTH-1:0] address,
-  input  logic [LANE_DATA_WIDTH-1:0]  write_data,
-  output logic [LANE_DATA_WIDTH-1:0]  read_data
+  input  logic [STORE_WORD_WIDTH-1:0] write_data,
+  output logic [STORE_WORD_WIDTH-1:0] read_data
 );
 
   logic                       low_enable;
@@ -17,8 +17,8 @@ module dmp_sample_store
   logic                       low_clk;
   logic                       high_clk;
   logic                       read_high;
-  logic [LANE_DATA_WIDTH-1:0] low_data;
-  logic [LANE_DATA_WIDTH-1:0] high_data;
+  logic [STORE_WORD_WIDTH-1:0] low_data;
+  logic [STORE_WORD_WIDTH-1:0] high_data;
 
   // Select the SRAM of the slot
   assign low_enable = enable & ~address[STORE_ADDR_WIDTH-1];
@@ -40,7 +40,7 @@ module dmp_sample_store
   );
 
   // Slots 0 to 3
-  fakeram7_256x32 u_sram_lo (
+  fakeram7_256x34 u_sram_lo (
     .clk     (low_clk),
     .ce_in   (low_enable),
     .we_in   (write_enable),
@@ -50,7 +50,7 @@ module dmp_sample_store
   );
 
   // Slots 4 to 7
-  fakeram7_256x32 u_sram_hi (
+  fakeram7_256x34 u_sram_hi (
     .clk     (high_clk),
     .ce_in   (high_enable),
     .we_in   (write_enable),

@@ -62,6 +62,9 @@ module dmp_slice
   logic                              ctl_set;
   logic [31:0]                       set_scale [2];
   logic [31:0]                       set_prior [2];
+  logic [1:0]                        set_store [2];
+  logic [2*LANES-1:0]                store_error;
+  logic [2*LANES-1:0]                store_events;
   logic [LANES*LANE_LLR_WIDTH-1:0]   lane_ext_data;
   logic [LANES*LANE_LLR_WIDTH-1:0]   lane_apr_data;
 
@@ -88,12 +91,15 @@ module dmp_slice
   logic                              cfg_request;
   logic                              cfg_ack;
   logic                              core_request;
-  logic [63:0]                       cfg_data;
+  logic [65:0]                       cfg_data;
 
   logic [31:0]                       nscale;
   logic [31:0]                       prior;
   logic                              commit;
   logic                              busy;
+  logic                              erase;
+  logic                              invert;
+  logic                              invert_taken;
 
   logic                              frame_event;
   logic                              missed_event;
@@ -103,8 +109,9 @@ module dmp_slice
   logic [7:0]                        missed;
   logic [7:0]                        discarded;
   logic [7:0]                        sof_errors;
-  logic [41:0]                       snapshot;
-  logic [41:0]                       status;
+  logic [31:0]                       store_errors;
+  logic [73:0]                       snapshot;
+  logic [73:0]                       status;
 
   logic [511:0]                      ft_stage1_q;
   logic [511:0]                      ft_stage2_q;
@@ -124,79 +131,91 @@ module dmp_slice
 
   // Lanes
   dmp_lane u_lane_xi (
-    .clk        (clk),
-    .in_data    (eq_data[31:0]),
-    .ctl_valid  (ctl_valid),
-    .ctl_pass   (ctl_pass),
-    .ctl_addr   (ctl_addr),
-    .ctl_set    (ctl_set),
-    .tbl_scale0 (set_scale[0][7:0]),
-    .tbl_scale1 (set_scale[1][7:0]),
-    .tbl_prior0 (set_prior[0]),
-    .tbl_prior1 (set_prior[1]),
-    .apr_data   (lane_apr_data[59:0]),
-    .ext_data   (lane_ext_data[59:0]),
-    .scan_en    (scan_en),
-    .scan_mode  (scan_mode),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0])
+    .clk         (clk),
+    .in_data     (eq_data[31:0]),
+    .ctl_valid   (ctl_valid),
+    .ctl_pass    (ctl_pass),
+    .ctl_addr    (ctl_addr),
+    .ctl_set     (ctl_set),
+    .tbl_scale0  (set_scale[0][7:0]),
+    .tbl_scale1  (set_scale[1][7:0]),
+    .tbl_prior0  (set_prior[0]),
+    .tbl_prior1  (set_prior[1]),
+    .tbl_store0  (set_store[0]),
+    .tbl_store1  (set_store[1]),
+    .store_error (store_error[1:0]),
+    .apr_data    (lane_apr_data[59:0]),
+    .ext_data    (lane_ext_data[59:0]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (scan_out[3:0])
   );
 
   dmp_lane u_lane_xq (
-    .clk        (clk),
-    .in_data    (eq_data[63:32]),
-    .ctl_valid  (ctl_valid),
-    .ctl_pass   (ctl_pass),
-    .ctl_addr   (ctl_addr),
-    .ctl_set    (ctl_set),
-    .tbl_scale0 (set_scale[0][15:8]),
-    .tbl_scale1 (set_scale[1][15:8]),
-    .tbl_prior0 (set_prior[0]),
-    .tbl_prior1 (set_prior[1]),
-    .apr_data   (lane_apr_data[119:60]),
-    .ext_data   (lane_ext_data[119:60]),
-    .scan_en    (scan_en),
-    .scan_mode  (scan_mode),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4])
+    .clk         (clk),
+    .in_data     (eq_data[63:32]),
+    .ctl_valid   (ctl_valid),
+    .ctl_pass    (ctl_pass),
+    .ctl_addr    (ctl_addr),
+    .ctl_set     (ctl_set),
+    .tbl_scale0  (set_scale[0][15:8]),
+    .tbl_scale1  (set_scale[1][15:8]),
+    .tbl_prior0  (set_prior[0]),
+    .tbl_prior1  (set_prior[1]),
+    .tbl_store0  (set_store[0]),
+    .tbl_store1  (set_store[1]),
+    .store_error (store_error[3:2]),
+    .apr_data    (lane_apr_data[119:60]),
+    .ext_data    (lane_ext_data[119:60]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[7:4]),
+    .scan_out    (scan_out[7:4])
   );
 
   dmp_lane u_lane_yi (
-    .clk        (clk),
-    .in_data    (eq_data[95:64]),
-    .ctl_valid  (ctl_valid),
-    .ctl_pass   (ctl_pass),
-    .ctl_addr   (ctl_addr),
-    .ctl_set    (ctl_set),
-    .tbl_scale0 (set_scale[0][23:16]),
-    .tbl_scale1 (set_scale[1][23:16]),
-    .tbl_prior0 (set_prior[0]),
-    .tbl_prior1 (set_prior[1]),
-    .apr_data   (lane_apr_data[179:120]),
-    .ext_data   (lane_ext_data[179:120]),
-    .scan_en    (scan_en),
-    .scan_mode  (scan_mode),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8])
+    .clk         (clk),
+    .in_data     (eq_data[95:64]),
+    .ctl_valid   (ctl_valid),
+    .ctl_pass    (ctl_pass),
+    .ctl_addr    (ctl_addr),
+    .ctl_set     (ctl_set),
+    .tbl_scale0  (set_scale[0][23:16]),
+    .tbl_scale1  (set_scale[1][23:16]),
+    .tbl_prior0  (set_prior[0]),
+    .tbl_prior1  (set_prior[1]),
+    .tbl_store0  (set_store[0]),
+    .tbl_store1  (set_store[1]),
+    .store_error (store_error[5:4]),
+    .apr_data    (lane_apr_data[179:120]),
+    .ext_data    (lane_ext_data[179:120]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[11:8]),
+    .scan_out    (scan_out[11:8])
   );
 
   dmp_lane u_lane_yq (
-    .clk        (clk),
-    .in_data    (eq_data[127:96]),
-    .ctl_valid  (ctl_valid),
-    .ctl_pass   (ctl_pass),
-    .ctl_addr   (ctl_addr),
-    .ctl_set    (ctl_set),
-    .tbl_scale0 (set_scale[0][31:24]),
-    .tbl_scale1 (set_scale[1][31:24]),
-    .tbl_prior0 (set_prior[0]),
-    .tbl_prior1 (set_prior[1]),
-    .apr_data   (lane_apr_data[239:180]),
-    .ext_data   (lane_ext_data[239:180]),
-    .scan_en    (scan_en),
-    .scan_mode  (scan_mode),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12])
+    .clk         (clk),
+    .in_data     (eq_data[127:96]),
+    .ctl_valid   (ctl_valid),
+    .ctl_pass    (ctl_pass),
+    .ctl_addr    (ctl_addr),
+    .ctl_set     (ctl_set),
+    .tbl_scale0  (set_scale[0][31:24]),
+    .tbl_scale1  (set_scale[1][31:24]),
+    .tbl_prior0  (set_prior[0]),
+    .tbl_prior1  (set_prior[1]),
+    .tbl_store0  (set_store[0]),
+    .tbl_store1  (set_store[1]),
+    .store_error (store_error[7:6]),
+    .apr_data    (lane_apr_data[239:180]),
+    .ext_data    (lane_ext_data[239:180]),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in[15:12]),
+    .scan_out    (scan_out[15:12])
   );
 
   // Exchange
@@ -284,6 +303,8 @@ module dmp_slice
     .slot_start   (slot_start),
     .set_in_use   (set_in_use),
     .issue_valid  (ctl_valid),
+    .issue_pass   (ctl_pass),
+    .issue_first  (ctl_addr[BEAT_INDEX_WIDTH-1:0] == '0),
     .issue_set    (ctl_set),
     .current_set  (current_set),
     .start_set    (start_set),
@@ -291,8 +312,19 @@ module dmp_slice
     .scale0       (set_scale[0]),
     .scale1       (set_scale[1]),
     .prior0       (set_prior[0]),
-    .prior1       (set_prior[1])
+    .prior1       (set_prior[1]),
+    .store0       (set_store[0]),
+    .store1       (set_store[1])
   );
+
+  // Take the lanes' parity events into a register of the top
+  always_ff @(posedge clk) begin
+    if (core_logic_rst) begin
+      store_events <= '0;
+    end else begin
+      store_events <= store_error;
+    end
+  end
 
   // Status counters and their crossing
   dmp_status_counters u_status_counters (
@@ -302,16 +334,18 @@ module dmp_slice
     .missed_event     (missed_event),
     .discard_events   (discard_events),
     .sof_error_events (sof_error_events),
+    .store_events     (store_events),
     .frames           (frames),
     .missed           (missed),
     .discarded        (discarded),
-    .sof_errors       (sof_errors)
+    .sof_errors       (sof_errors),
+    .store_errors     (store_errors)
   );
 
-  assign snapshot = {configured, current_set, sof_errors, discarded, missed, frames};
+  assign snapshot = {store_errors, configured, current_set, sof_errors, discarded, missed, frames};
 
   dmp_status_cdc #(
-    .WIDTH (42)
+    .WIDTH (74)
   ) u_status_cdc (
     .clk      (clk),
     .core_rst (core_logic_rst),
@@ -323,22 +357,26 @@ module dmp_slice
 
   // APB register file and configuration crossing
   dmp_apb_regs u_apb_regs (
-    .pclk    (pclk),
-    .rst     (apb_rst),
-    .psel    (apb_psel),
-    .penable (apb_penable),
-    .pwrite  (apb_pwrite),
-    .paddr   (apb_paddr),
-    .pwdata  (apb_pwdata),
-    .prdata  (apb_prdata),
-    .pready  (apb_pready),
-    .pslverr (apb_pslverr),
-    .nscale  (nscale),
-    .prior   (prior),
-    .commit  (commit),
-    .busy    (busy),
-    .status0 (status[31:0]),
-    .status1 (status[41:32])
+    .pclk         (pclk),
+    .rst          (apb_rst),
+    .psel         (apb_psel),
+    .penable      (apb_penable),
+    .pwrite       (apb_pwrite),
+    .paddr        (apb_paddr),
+    .pwdata       (apb_pwdata),
+    .prdata       (apb_prdata),
+    .pready       (apb_pready),
+    .pslverr      (apb_pslverr),
+    .nscale       (nscale),
+    .prior        (prior),
+    .commit       (commit),
+    .busy         (busy),
+    .erase        (erase),
+    .invert       (invert),
+    .invert_taken (invert_taken),
+    .status0      (status[31:0]),
+    .status1      (status[41:32]),
+    .status2      (status[73:42])
   );
 
   dmp_cfg_cdc u_cfg_cdc (
@@ -347,7 +385,10 @@ module dmp_slice
     .commit       (commit),
     .nscale       (nscale),
     .prior        (prior),
+    .erase        (erase),
+    .invert       (invert),
     .busy         (busy),
+    .invert_taken (invert_taken),
     .clk          (clk),
     .core_request (core_request),
     .cfg_ack      (cfg_ack),

@@ -7,7 +7,7 @@ module dmp_tables (
 
   // Configuration handshake
   input  logic        cfg_request,
-  input  logic [63:0] cfg_data,
+  input  logic [65:0] cfg_data,
   output logic        cfg_ack,
   output logic        core_request,
 
@@ -15,6 +15,8 @@ module dmp_tables (
   input  logic        slot_start,
   input  logic [1:0]  set_in_use,
   input  logic        issue_valid,
+  input  logic        issue_pass,
+  input  logic        issue_first,
   input  logic        issue_set,
   output logic        current_set,
   output logic        start_set,
@@ -24,7 +26,9 @@ module dmp_tables (
   output logic [31:0] scale0,
   output logic [31:0] scale1,
   output logic [31:0] prior0,
-  output logic [31:0] prior1
+  output logic [31:0] prior1,
+  output logic [1:0]  store0,
+  output logic [1:0]  store1
 );
 
   logic       switch_q;
@@ -35,6 +39,8 @@ module dmp_tables (
   logic [1:0] load;
   logic [1:0] gated_clk;
   logic [2:0] recent_q [2];
+  logic [1:0] erase_q;
+  logic [1:0] invert_q;
 
   // Load the set that is not current once nothing uses it
   assign target = ~current_set;
@@ -123,11 +129,31 @@ module dmp_tables (
   always_ff @(posedge gated_clk[0]) begin
     scale0 <= cfg_data[31:0];
     prior0 <= cfg_data[63:32];
+    erase_q[0] <= cfg_data[64];
   end
 
   always_ff @(posedge gated_clk[1]) begin
     scale1 <= cfg_data[31:0];
     prior1 <= cfg_data[63:32];
+    erase_q[1] <= cfg_data[64];
   end
+
+  // Hold a self-test request until the first frame of its set has started.
+  // The lane takes the request at its table register in the same edge that
+  // this register drops it.
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 2; set++) begin
+      if (rst) begin
+        invert_q[set] <= 1'b0;
+      end else if (load[set]) begin
+        invert_q[set] <= cfg_data[65];
+      end else if (issue_valid & ~issue_pass & issue_first & (issue_set == set[0])) begin
+        invert_q[set] <= 1'b0;
+      end
+    end
+  end
+
+  assign store0 = {invert_q[0], erase_q[0]};
+  assign store1 = {invert_q[1], erase_q[1]};
 
 endmodule

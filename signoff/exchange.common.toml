@@ -14,8 +14,8 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # Sample store SRAM, simulated in the slice's bench
 [[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

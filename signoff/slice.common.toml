@@ -7,10 +7,10 @@ gds = "build/slice-$revision/pnr/finish.gds"
 
 # Memories inside the partitions
 [[macro]]
-name = "fakeram7_256x32"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
-model = ["tb/macros/fakeram7_256x32.sv"]
+name = "fakeram7_256x34"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x34.lib" }
+model = ["tb/macros/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
