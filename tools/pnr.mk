@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PICTURE_TOOL ?= openroad
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
-level_lefs = $(KIT_LEFS) $(if $(filter lane,$(1)),$(KIT_LEF)/fakeram7_256x32.lef) \
+level_lefs = $(KIT_LEFS) $(if $(filter lane,$(1)),$(KIT_LEF)/fakeram7_256x34.lef) \
   $(if $(filter exchange,$(1)),$(KIT_LEF)/fakeregfile_128x64.lef) \
   $(if $(filter slice,$(1)),$(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block).lef))
 

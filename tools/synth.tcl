@@ -21,7 +21,7 @@ foreach vt {LVT SLVT} {
 # Read the macro views last, since their units are ns and pF
 set blocks {}
 switch $level {
-  lane { read_liberty $lib_dir/fakeram7_256x32.lib }
+  lane { read_liberty $lib_dir/fakeram7_256x34.lib }
   exchange { read_liberty $lib_dir/fakeregfile_128x64.lib }
   slice {
     foreach {block module} {lane dmp_lane exchange dmp_exchange} {

@@ -11,7 +11,7 @@ shift 4
 sources=("$@")
 
 case $level in
-  lane) top=dmp_lane; macro=fakeram7_256x32 ;;
+  lane) top=dmp_lane; macro=fakeram7_256x34 ;;
   exchange) top=dmp_exchange; macro=fakeregfile_128x64 ;;
   *) echo "eqcheck: no job for level $level" >&2; exit 2 ;;
 esac
