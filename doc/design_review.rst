@@ -408,3 +408,94 @@ to P3). The first build with the macro clock gates found one more (P4).
        exchange and 11.7 to 14.5 ps earlier in the lane.
      - ``make macro-pins-lane`` and ``make macro-pins-exchange`` at FF,
        against the same report on release 2.0's layouts.
+
+Review of the store parity derivative
+-------------------------------------
+
+The plan for release 3.0, parity on every stored word with erasure of a
+failing half, was read with the landed release 2.1 before its work started,
+and faults D1 to D5 were fixed in the plan. Writing the specification and the
+RTL found two more (D6 and D7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - An erased sample demapped with ``y = 0`` alone keeps the energy term
+       ``floor(A^2 s / 32)``. At the reset tables (scale 64, priors 0) and
+       zero a priori LLRs its metrics are -2, -18, -50 and -98 and its LLRs
+       0, +15 and +15, a confident claim that the amplitude is 1.
+     - serious
+     - An erased sample is demapped as if its channel value and noise scale
+       were both 0, so its metric is ``q - p[m]``. The erase flags travel
+       with the samples to the scaling and energy stages.
+     - Bench cases with a flipped bit in each half of both SRAMs of every
+       lane, at the reset tables and at a workload's tables. A mutant that
+       keeps the energy term of an erased sample fails the bench.
+   * - D2
+     - A parity flag kept on the lane's stage-3 registers, which are clocked
+       by a gate on the valid bit and have no reset, stays high through a
+       decoder stall. The top would add it in every stall cycle, through a
+       core reset, and from an unknown value after power-up or scan shift.
+     - serious
+     - ``store_error`` is a pulse from a register on the free-running clock,
+       fed by the check only in the cycle of a valid feedback beat.
+     - Bench cases with a failing last beat followed by a stall and by a
+       core reset, each counted once. The four-state reset simulation. A
+       mutant that holds ``store_error`` fails the bench.
+   * - D3
+     - A standing ``INVERT`` in the core outlives an APB reset alone, which
+       returns ``STORE_CTRL`` to 0x1 while the core keeps its last set. Every
+       later frame would fail and ``STATUS2`` would sit at 255.
+     - minor
+     - ``INVERT`` is a request that acts on one frame and is cleared by the
+       core once that frame has started. It reads 1 until the core has
+       taken its set.
+     - Bench cases for ``INVERT`` (exactly one frame fails, 128 halves a
+       lane) and for an APB reset alone with ``INVERT`` pending.
+   * - D4
+     - The exchange's sign-off runs the slice testbench with the lanes in
+       place, but its design and sign-off files named only the 256x32
+       model, so its bench would not elaborate.
+     - minor
+     - The exchange's design and sign-off files take the 256x34 model. Only
+       its netlist and GDS are held to release 2.1's checksums.
+     - Sign-off of ``exchange`` and ``exchange-1200``. The release record
+       compares the exchange's netlist and GDS with release 2.1's.
+   * - D5
+     - Zeroing the noise scale of an erased sample at the engine's input
+       lands on the lane's worst path at 833 ps (``scale[4]`` into
+       ``g_engine[2].u_engine.scaled[7]``, +50.9 ps at SS in release 2.1).
+     - minor
+     - The check zeroes the channel value as it enters the store output
+       register, and an erased half takes ``p[m]`` in place of ``c[m]`` at
+       the energy stage. The scale path is left as it is.
+     - The lane's sign-off slack at both grades, with its worst path named
+       in the runs record before and after.
+   * - D6
+     - The plan gives ``tbl_store0`` and ``tbl_store1`` as static with their
+       set, like the scales. ``INVERT`` is cleared by the core once its frame
+       has started, while the set is in use, so a lane that read it beat by
+       beat would invert the first beat or two of the frame only.
+     - serious
+     - The top clears a set's ``INVERT`` at edge 1 of the frame's first
+       beat, and the lane takes the bit at that beat and holds it for the
+       frame's other 63 beats. The interface states this exception to the
+       static tables.
+     - The ``INVERT`` bench case, in which all 64 words of the frame must
+       fail in both halves.
+   * - D7
+     - After a core reset the core asks for the current register values by
+       itself, and that transfer would carry a pending ``INVERT`` without a
+       commit, against the rule that it travels with the next ``COMMIT``.
+     - minor
+     - The configuration crossing sends ``INVERT`` only in a transfer
+       launched for a commit, and clears the register's bit when the core
+       acknowledges that transfer.
+     - Bench cases with ``INVERT`` across a core reset and an APB reset.
