@@ -33,7 +33,7 @@ KIT_CELL_FILES := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_20102
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
 CHECK_CELLS_DIR := $(CHECKS_DIR)/cells
 CHECK_CELLS := $(addprefix $(CHECK_CELLS_DIR)/L_,$(KIT_CELL_FILES)) $(addprefix $(CHECK_CELLS_DIR)/SL_,$(KIT_CELL_FILES))
-MACRO_MODELS := tb/macros/fakeram7_256x32.sv tb/macros/fakeregfile_128x64.sv
+MACRO_MODELS := tb/macros/fakeram7_256x34.sv tb/macros/fakeregfile_128x64.sv
 
 $(CHECK_CELLS_DIR)/L_%.v: $(KIT_STDCELL)/%.v
 	@mkdir -p $(@D)
@@ -193,7 +193,7 @@ check-layout-bad: $(foreach block,$(BLOCKS),$(call pnr_dir,$(block))/abstract/$(
 # Threshold flavour mix
 
 VT_LIMIT := 35
-VT_BLOCKS := --block fakeram7_256x32 --block fakeregfile_128x64 --block dmp_lane --block dmp_exchange
+VT_BLOCKS := --block fakeram7_256x34 --block fakeregfile_128x64 --block dmp_lane --block dmp_exchange
 
 check-vt:
 	$(PYTHON) $(CHECK_SCRIPTS)/vt_mix.py --netlist 'lane*4=$(call check_netlist,lane)' \
@@ -213,7 +213,7 @@ FLAT_CORNERS := SS FF
 flat_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
-  $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeregfile_128x64.lib
+  $(KIT_LIB)/fakeram7_256x34.lib $(KIT_LIB)/fakeregfile_128x64.lib
 signoff_spef = $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/parasitics/$(2).spef
 FLAT_NETLISTS = $(foreach level,lane exchange slice,$(call final_netlist,$(level)))
 flat_block_spefs = $(foreach lane,xi xq yi yq,u_lane_$(lane) $(call signoff_spef,lane,$(1))) u_exchange $(call signoff_spef,exchange,$(1))

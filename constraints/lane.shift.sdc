@@ -12,8 +12,8 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 source $constraints/environment.sdc
 
 # The sample store has a typical view only, so it takes a 10% derate each way
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x34]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x34]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -8,7 +8,7 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_names {fakeram7_256x32 fakeregfile_128x64}
+set macro_names {fakeram7_256x34 fakeregfile_128x64}
 
 # Liberty by corner, LVT and SLVT only
 proc corner_libs {corner} {

@@ -142,7 +142,7 @@ proc group_mw {group} {
 }
 
 # Read each macro's enable duty, the share of the window in which the enable is high
-set enable_pins {fakeram7_256x32 {ce_in} fakeregfile_128x64 {ren_in wen_in}}
+set enable_pins {fakeram7_256x34 {ce_in} fakeregfile_128x64 {ren_in wen_in}}
 set duties {}
 foreach macro $macros {
   set master [get_property $macro ref_name]

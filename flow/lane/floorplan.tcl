@@ -10,7 +10,8 @@ foreach {name orient edge} $srams {
   if {$inst eq "NULL"} {
     error "SRAM $name not found"
   }
-  set x [expr {$edge eq "west" ? [lindex $core_area 0] : [lindex $core_area 2] - 8.36 - 0.048}]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr {$edge eq "west" ? [lindex $core_area 0] : [lindex $core_area 2] - $width - 0.048}]
   place_macro_on_grid $inst $x [lindex $core_area 1] $orient M5 M4 $straps $strap_pitch
 }
 

@@ -14,7 +14,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The SRAMs take the M5 straps on their M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x34 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -3,7 +3,7 @@
 source $flow_dir/common/scan.tcl
 
 # Keep room for hold buffers on the SRAM pin side until legalization
-set bands [pin_side_bands [find_instances fakeram7_256x32] $hold_buffer_band 40]
+set bands [pin_side_bands [find_instances fakeram7_256x34] $hold_buffer_band 40]
 
 # Place once for wire length, then stitch the chains by location
 global_placement -density $place_density -skip_io

@@ -1,18 +1,25 @@
 # Lane settings
 
 set top_module dmp_lane
-set level_macros {fakeram7_256x32}
+set level_macros {fakeram7_256x34}
 set macro_clock_pins {clk}
 set level_blocks {}
 
-# Floorplan, sized for 51.1 to 51.7% at the finish with the spare cells,
-# twelve sites wider than release 1.0's. With the spares the routed repair
-# swings between 2,200 and 2,225 um2 of cells, as one endpoint of the scan
-# paths ends above or under its hold margin. The core keeps 0.54 um to the
-# west and east edges, since margins of 1.08 um would take the die past its
-# outline of 4,500 um2.
-set die_area {0 0 74.304 60.48}
-set core_area {0.54 1.08 73.764 59.4}
+# Floorplan, sized for 51.5 to 52% at the finish with the spare cells. The
+# 256x34 SRAMs are 0.57 um wider than the 256x32 ones of release 2.1 (47.9 um2
+# for the pair), and with the parity check the routed lane comes to about
+# 2,295 um2 against 2,206 um2. The height stays 60.48 um, because the reduced
+# revision has no room for a taller lane stack, so the core widens. The die
+# width stays a whole number of 0.432 um steps, the grid of the lanes' corners
+# in the slice. At 179 steps (77.328 um, 4,677 um2) the core of 4,446.8 um2
+# holds 2,295 um2 at 51.6%. At 178 steps the lane would sit at 51.9%, within
+# one repair swing of the 52% limit, since the routed repair moves the area by
+# up to 25 um2 as scan endpoints end above or under their hold margin. At 51%
+# the die would be 78.2 um wide, over the outline of 4,700 um2. The core keeps
+# 0.54 um to the west and east edges, since margins of 1.08 um would take the
+# die past that outline.
+set die_area {0 0 77.328 60.48}
+set core_area {0.54 1.08 76.788 59.4}
 set macro_halo 2.0
 set utilization_limit 52
 
@@ -25,8 +32,8 @@ set srams {
 }
 set hold_buffer_band 3.0
 set macro_rules {
-  {fakeram7_256x32 u_store.u_sram_lo MY right}
-  {fakeram7_256x32 u_store.u_sram_hi R0 left}
+  {fakeram7_256x34 u_store.u_sram_lo MY right}
+  {fakeram7_256x34 u_store.u_sram_hi R0 left}
 }
 
 # Routing and pins
@@ -36,11 +43,13 @@ set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 
 # Pins by side: edge, stretch in um, port patterns. West and east pins stay
-# north of the SRAMs.
+# north of the SRAMs. The parity errors leave at the east end of the north
+# edge, toward the top's counters in the north-east region.
 set pin_groups {
   {left   45.5 58.5 {in_data*}}
   {right  45.5 58.5 {ext_data* apr_data*}}
-  {top     2.0 71.5 {clk ctl_* tbl_*}}
+  {top     2.0 72.0 {clk ctl_* tbl_*}}
+  {top    72.5 75.0 {store_error*}}
   {bottom 12.0 61.5 {scan_*}}
 }
 

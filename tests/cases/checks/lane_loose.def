@@ -8,7 +8,7 @@ DIEAREA ( 0 0 ) ( 30000 46000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 515 BY 1 STEP 54 0 ;
 ROW ROW_161 asap7sc7p5t 1080 44550 FS DO 515 BY 1 STEP 54 0 ;
 COMPONENTS 1 ;
-    - u_store fakeram7_256x32 + PLACED ( 1080 1080 ) N ;
+    - u_store fakeram7_256x34 + PLACED ( 1080 1080 ) N ;
 END COMPONENTS
 PINS 1 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL

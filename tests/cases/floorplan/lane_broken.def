@@ -9,8 +9,8 @@ DESIGN dmp_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 104976 66960 ) ;
 COMPONENTS 6 ;
-    - u_store.u_sram_hi fakeram7_256x32 + FIXED ( 1080 1080 ) E ;
-    - u_store.u_sram_lo fakeram7_256x32 + FIXED ( 43320 1080 ) N ;
+    - u_store.u_sram_hi fakeram7_256x34 + FIXED ( 1080 1080 ) E ;
+    - u_store.u_sram_lo fakeram7_256x34 + FIXED ( 43320 1080 ) N ;
     - chain_a SDFHx1_ASAP7_75t_L + PLACED ( 60012 30240 ) N ;
     - chain_b SDFHx1_ASAP7_75t_L + PLACED ( 61992 30240 ) N ;
     - plain_c DFFHQNx1_ASAP7_75t_L + PLACED ( 63990 30240 ) N ;
