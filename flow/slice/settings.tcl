@@ -40,8 +40,11 @@ set max_channel 12.0
 set block_halo 1.0
 
 # Regions of the top's own cells. The sequencer sits in the channel between
-# the lane rows, near the equalizer pins and the lanes' control pins.
-set lane_channel {79.488 17.472 89.424 148.608}
+# the lane rows, near the equalizer pins and the lanes' control pins. The
+# first feedthrough stage fills the channel between the lane columns, which
+# is 6.912 um wide from release 3.0, since each lane of the 256x34 store is
+# 3.024 um wider and the exchange stays against the east edge.
+set lane_channel {82.512 17.472 89.424 148.608}
 set sequencer_region {41.04 77.952 78.84 88.128}
 # The feedthrough's second stage stands in a strip along the east edge beside
 # the ft_out pins, and the rest of the top's logic west of it. Spread over
