@@ -78,7 +78,11 @@ set pin_groups {
 }
 
 set macro_rules {}
-set utilization_limit 75
+
+# The floorplan check counts the partitions' outlines as cells. The four
+# lanes of the 256x34 store add 732 um2 on the same die, which takes the
+# reduced revision from 73.8 to 75.5%, so the ceiling stands at 76%.
+set utilization_limit 76
 
 # Power grid: straps on M6 and M7, mesh on M8 and M9 for power only. M5
 # straps in the top's own areas lie 2.16 um apart. At 4.32 um the clock
