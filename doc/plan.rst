@@ -808,7 +808,18 @@ without fill and decap, as the layout check counts it.
        took 2,200 to 2,225 um2 in four trials, so the core grows by 12 sites
        in width (the reduced revision leaves no room for a taller lane) to
        hold 52% at the most; 2,203.7 um2 (51.6%) at release 1.1
-     - 73.2 x 58.3 um core, 74.304 x 60.48 um die (4,493.9 um2)
+     - 73.2 x 58.3 um core, 74.304 x 60.48 um die (4,493.9 um2) up to
+       release 2.1
+   * - lane with the 256x34 store
+     - the two SRAMs grow from 8.36 to 8.93 um in width (+47.9 um2) and the
+       parity, check and erase logic adds about 35 um2 at synthesis
+       (1,896.8 to 1,979.2 um2 with the macros); the routed lane takes
+       2,294.9 um2, 51.6% of a 4,446.8 um2 core at 179 steps of 0.432 um;
+       at 178 steps it would be 51.9%, too near the ceiling for the repair's
+       swing of about 25 um2. The floorplan reads each SRAM's width from its
+       master.
+     - 76.248 x 58.32 um core, 77.328 x 60.48 um die (4,676.8 um2, of at
+       most 4,700) from release 3.0
    * - exchange area
      - routed exchange with its chains stitched by clock leaf, 5,670 to
        5,770 um2 in four trials
@@ -835,12 +846,15 @@ without fill and decap, as the layout check counts it.
      - 5.184 + 2 x 73.656 + 10.584 + 10.584 + 147.96 + 5.184, with every
        partition's corner on the 0.432 um grid of the pin tracks; from
        release 1.1, 5.184 + 2 x 74.304 + 9.936 + 9.936 + 147.96 + 5.184 with
-       every corner where it was
+       every corner where it was; from release 3.0, 5.184 + 2 x 77.328 +
+       6.912 + 6.912 + 147.96 + 5.184, with the east lane column and the
+       exchange where they were
      - 326.808 um (2.13 : 1, 50,208 um2)
 
 The lanes form a 2 by 2 block on the west side, XI and XQ in the west column
 and YI and YQ in the east column, north row first, with 10.2 um between the
-rows and 9.9 um between the columns (10.6 um up to release 1.0). The exchange sits east of them against
+rows and 6.9 um between the columns (10.6 um up to release 1.0, 9.9 um up
+to release 2.1). The exchange sits east of them against
 the east edge, and the top's own logic sits in the north-east region above
 the exchange (157 x 36.5 um). The sequencer is fenced in the channel between
 the lane rows, beside the equalizer pins, because its handshake paths start
@@ -849,7 +863,12 @@ placement (see the runs record of the trial placement). The feedthrough crosses 
 the lanes leave to the top, and passes the exchange through the north-east
 region. The first feedthrough stage sits in the channel between the lane
 columns and the second in a strip 18.6 um wide along the east edge beside
-the ``ft_out`` pins, east of the rest of the north-east region. Fenced to
+the ``ft_out`` pins, east of the rest of the north-east region. In the
+6.912 um channel of release 3.0 (653 um2 of rows) the 512 first-stage
+registers take 186.7 um2, 28.6% of the rows, and with their buffers the
+channel's rows are 49.6% full at placement and 63.1% at the finish (base).
+The sequencer's fence between the lane rows keeps its place and size (296
+um2 of rows, 22.3% taken). Fenced to
 the whole region, a second-stage register 150 um from its pin missed
 ``ft_out`` by 9.9 ps at 833 ps in the reduced revision (runs record "First
 whole build at 833 ps"). The decoder pins lie on the
@@ -1134,7 +1153,7 @@ settles each cluster in its row.
    * - lane
      - 8,819
      - 12
-     - 4 x 3 at 17.1 um
+     - 4 x 3 at 17.1 um (17.4 um from release 3.0)
      - 12
      - 156
    * - exchange
