@@ -30,11 +30,17 @@ proc route_design {} {
   reread_constraints
   report_stage groute
 
-  # Repair what the global routes show, keeping the routes of untouched nets
+  # Repair what the global routes show, keeping the routes of untouched nets.
+  # The build may give the hold repair options of the router's own, so that
+  # ends which already meet the margin get no padding here.
   if {![timing_met]} {
+    set hold_options {}
+    if {[info exists ::env(PNR_ROUTE_HOLD_OPTIONS)]} {
+      set hold_options $::env(PNR_ROUTE_HOLD_OPTIONS)
+    }
     global_route -start_incremental
     repair_timing -setup -setup_margin $::setup_margin
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$hold_options
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
