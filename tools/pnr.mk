@@ -29,11 +29,19 @@ PNR_PREVIOUS_finish := eco
 
 # The tree builder's own bound on skew, in ps; the flow passes it on as given
 PNR_TREE_OPTIONS := -max_skew 20
+
+# Hold repair on the slice's global routes pads only the ends that miss the
+# margin. By default it also pads ends that meet it: in release 2.1 that put a
+# hold buffer on most feedthrough outputs, and the slew repair on extracted
+# wires then packed 101 buffers of those nets into 10 um2 at the east edge,
+# the reduced revision's worst IR drop.
+route_hold_options = $(if $(filter slice,$(1)),-hold_missed_only)
+
 abstract_files = $(foreach block,$(BLOCKS),$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block).lef $(foreach corner,ss tt ff,$(BLOCK_BUILD)/$(block)/pnr/abstract/$(block)_$(corner).lib))
 
 # Environment of a stage run
 pnr_env = CORE_PERIOD_PS=$(BUILD_PERIOD_PS) PNR_LEVEL=$(1) PNR_REVISION=$(SLICE_REVISION) PNR_OUT=$(call pnr_dir,$(1)) PNR_BLOCK_BUILD=$(BLOCK_BUILD) PNR_NETLIST=$(BUILD)/$(1)/synth/synth.v \
-  PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS) PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)"
+  PNR_SDC=constraints/$(1).func.sdc PNR_THREADS=$(PNR_THREADS) PNR_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" PNR_ROUTE_HOLD_OPTIONS="$(call route_hold_options,$(1))"
 
 # One stage of one level: $(1) level, $(2) stage, $(3) previous stage or empty
 define pnr_stage_rules
