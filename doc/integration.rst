@@ -50,8 +50,54 @@ plan are release 1.1's, and its constraints serve the 1.0625 GHz grade and
 the 1.2 GHz grade (833 ps), whose port budgets are the same shares of the
 core period. Release 2.0 builds every level at 833 ps and signs the same
 layouts off at both grades. Release 2.1 gates every macro clock by its
-macro's own enable, inside the partitions, and changes no pin. Each release is rebuilt from its own commit, as
-the README's release table gives it.
+macro's own enable, inside the partitions, and changes no pin. Each release
+is rebuilt from its own commit, as the README's release table gives it.
+
+Store parity (release 3.0)
+--------------------------
+
+Release 3.0 is a derivative with other memories. Each lane stores its
+samples in two ``fakeram7_256x34`` SRAMs, every word with one even parity
+bit for each half, and a half that fails on a feedback read is erased, so
+that the decoder gets LLRs of 0 from its prior and a priori terms alone
+instead of a confident wrong value (specification, Store parity and
+erasure). No pin of the slice changes, and the latency of 13 cycles and the
+throughput stay as they were. The lane partition has six new pins
+(``tbl_store0``, ``tbl_store1`` and ``store_error``), all inside the slice.
+Release 2.1, with the 256x32 SRAMs and no parity, is rebuilt from its own
+commit (74c2098).
+
+Two registers are new for software. Every other register keeps its offset,
+reset and fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Use
+   * - 0x014
+     - ``STORE_CTRL``
+     - RW
+     - 0x1
+     - ``ERASE`` in bit 0 goes with the next table set, at every commit.
+       Write 0 to count failing halves without erasing them. Set
+       ``INVERT`` in bit 1, then ``COMMIT``, to make the first frame of that
+       set fail in every word and half, a self-test of the check. Bit 1
+       reads 1 until the core has taken the set.
+   * - 0x018
+     - ``STATUS2``
+     - RO
+     - 0
+     - failing halves read from each lane's store, 8 bits a lane (XI, XQ,
+       YI, YQ from bit 0), holding at 255 and reset with the core
+
+A self-test gives 128 in every field of ``STATUS2`` for the one frame, once
+its feedback pass has been read. To see a field move again after it has
+reached 255, reset the core. A frame that is overwritten before its feedback
+pass is counted in ``MISSED`` and never in ``STATUS2``.
 
 Hand-off views
 --------------
