@@ -94,7 +94,7 @@ reset and fields.
      - failing halves read from each lane's store, 8 bits a lane (XI, XQ,
        YI, YQ from bit 0), holding at 255 and reset with the core
 
-A self-test gives 128 in every field of ``STATUS2`` for the one frame, once
+A self-test adds 128 to every field of ``STATUS2`` for the one frame, once
 its feedback pass has been read. To see a field move again after it has
 reached 255, reset the core. A frame that is overwritten before its feedback
 pass is counted in ``MISSED`` and never in ``STATUS2``.
