@@ -337,7 +337,7 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
 CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane check-macro-gates-bad ci-equiv-lane early-lane early-exchange early-slice early-lane-1200 early-exchange-1200 early-slice-1200 floorplan-check \
-  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-latency check-latency-bad \
+  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-reset-unqualified-bad check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
 ci-function:

@@ -123,6 +123,14 @@ check-reset-bad: $(RTL_MODELS)
 	$(call patched_rtl,$(RESET_BAD_CASE),$(CHECKS_DIR)/reset_bad)
 	$(call expect_failure,$@,$(call reset_x,$(addprefix $(CHECKS_DIR)/reset_bad/,$(call rtl_files,slice)),$(CHECKS_DIR)/reset_bad),$(CHECKS_DIR)/reset_bad/check.log,X or Z on)
 
+# The lane's parity error flags taken from every SRAM output, which stay
+# unknown until the first read
+RESET_UNQUALIFIED_CASE := $(CHECK_CASES)/store_error_unqualified.patch
+
+check-reset-unqualified-bad: $(RTL_MODELS)
+	$(call patched_rtl,$(RESET_UNQUALIFIED_CASE),$(CHECKS_DIR)/reset_unqualified)
+	$(call expect_failure,$@,$(call reset_x,$(addprefix $(CHECKS_DIR)/reset_unqualified/,$(call rtl_files,slice)),$(CHECKS_DIR)/reset_unqualified),$(CHECKS_DIR)/reset_unqualified/check.log,X or Z on u_lane)
+
 # Handshake to bank write latency, on the bench's sustained run
 
 # The bench's sustained run at each grade's core period
@@ -381,7 +389,7 @@ check-macro-gates-bad:
 # All checks, and the bad inputs that each must fail on
 
 CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-release-pins check-identity check-designs
-CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad check-macro-gates-bad
+CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-reset-unqualified-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad check-macro-gates-bad
 
 checks:
 	@passed=0; failed=0; \

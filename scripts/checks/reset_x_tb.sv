@@ -82,6 +82,11 @@ module reset_x_tb;
     if ($isunknown(dec_ext_pass)) names = {names, " dec_ext_pass"};
     if ($isunknown(dec_ext_frame)) names = {names, " dec_ext_frame"};
     if ($isunknown(dec_apr_ready)) names = {names, " dec_apr_ready"};
+    if ($isunknown(dut.u_lane_xi.store_error)) names = {names, " u_lane_xi.store_error"};
+    if ($isunknown(dut.u_lane_xq.store_error)) names = {names, " u_lane_xq.store_error"};
+    if ($isunknown(dut.u_lane_yi.store_error)) names = {names, " u_lane_yi.store_error"};
+    if ($isunknown(dut.u_lane_yq.store_error)) names = {names, " u_lane_yq.store_error"};
+    if ($isunknown(dut.u_status_counters.store_errors)) names = {names, " u_status_counters.store_errors"};
     return names;
   endfunction
 
@@ -192,6 +197,12 @@ module reset_x_tb;
     if (apb_reset) begin
       apb_read(12'h004);
       apb_read(12'h008);
+      apb_read(12'h014);
+    end
+
+    // The status registers carry the core's counts, known only once the core has been reset as well
+    if (apb_reset && core_reset) begin
+      apb_read(12'h018);
     end
     #(AFTER_NS / 2.0);
     phase = "";
