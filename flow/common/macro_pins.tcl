@@ -23,6 +23,7 @@ puts $table "# level $level, core period $::env(CORE_PERIOD_PS) ps, corner $corn
 puts $table "# macro | clock pin | clock arrival ps | gate | enable setup ps | enable hold ps | worst input setup ps | worst input hold ps (pin) | inputs under 40 ps hold | worst output setup ps"
 set worst_hold ""
 set count 0
+set pin_rows {}
 foreach inst [find_instances [lindex $level_macros 0]] {
   set name [$inst getName]
   set clock_names $macro_clock_pins
@@ -58,6 +59,7 @@ foreach inst [find_instances [lindex $level_macros 0]] {
     if {$hold < 40} {
       incr under
     }
+    lappend pin_rows [format "%s | %.1f | %.1f" [get_full_name $pin] $setup $hold]
   }
   set output_setup ""
   foreach pin $outputs {
@@ -90,5 +92,11 @@ foreach inst [find_instances [lindex $level_macros 0]] {
   }
 }
 puts $table [format "# worst input hold %.1f ps over %d macro input pins" $worst_hold $count]
+
+# Every input pin, in the order of the macros' pins
+puts $table "# input pin | setup ps | hold ps"
+foreach row $pin_rows {
+  puts $table $row
+}
 close $table
 log_step [format "macro pins: %s at %s, worst input hold %.1f ps over %d pins, table in %s" $level $corner $worst_hold $count $path]
