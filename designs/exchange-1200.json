@@ -51,7 +51,7 @@
       "+test=apb_reset +seed=4",
       "+test=reset_sweep +seed=5",
       "+test=prior_change +seed=6",
-      "+test=eq_errors +seed=7",
+      "+test=eq_errors,store_parity +seed=7",
       "+test=apr_errors +seed=8",
       "+test=registers +seed=9",
       "+test=coupled +seed=10",
