@@ -344,10 +344,11 @@ ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
 
 # The 1.2 GHz grade's configurations write folders of their own, so that they
-# never empty a whole run's
+# never empty a whole run's. All three run the same bench at 833 ps, so CI
+# runs it once, in the slice's configuration, and the others' lock and design.
 ci-grade-1200:
-	signoff run signoff/lane-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/lane-1200
-	signoff run signoff/exchange-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/exchange-1200
+	signoff run signoff/lane-1200.toml --only lock,design --out $(BUILD)/signoff-ci/lane-1200
+	signoff run signoff/exchange-1200.toml --only lock,design --out $(BUILD)/signoff-ci/exchange-1200
 	signoff run signoff/slice-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/slice-1200-base
 
 ci-equiv-lane:
