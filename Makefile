@@ -111,6 +111,21 @@ sim: $(SIM_DIR)/kit_cells.v
 	echo "sim: $$((runs - failed)) of $$runs runs passed"; \
 	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
+# The FRAMES wrap at 65,536 first-pass frames, which takes longer than all of
+# the sign-off's bench runs together and so runs on its own
+sim-frames-wrap: $(SIM_DIR)/kit_cells.v
+	@echo "sim: +test=frames_wrap +seed=13"
+	@status=0; \
+	$(call sim_run,$(call bench_field,top),$(SIM_DIR)/kit_cells.v,$(SIM_FILES) +test=frames_wrap +seed=13 +period_ns=$(SIM_PERIOD_NS)) > $(SIM_DIR)/frames_wrap.log 2>&1 || status=$$?; \
+	last=$$(grep -v '^\s*$$' $(SIM_DIR)/frames_wrap.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/frames_wrap.log; then \
+	  grep -E 'wrap: FRAMES' $(SIM_DIR)/frames_wrap.log; echo "sim: frames_wrap passed"; \
+	else \
+	  echo "sim: frames_wrap FAILED (exit $$status, last line: $$last), log in $(SIM_DIR)/frames_wrap.log"; exit 1; \
+	fi
+
+.PHONY: sim-frames-wrap
+
 # Register activity on the bench's sustained run at the grade's period: for
 # lane XI, the exchange and the top's own registers, the share of clock edges
 # at which each register changes, and the duty of its load condition
@@ -201,31 +216,44 @@ define side_by_side
 	  pids+=($$!); names+=($$name); \
 	done <<< "$$(printf '%s\n' $(1))"; \
 	failed=0; for index in $${!pids[@]}; do \
-	  wait $${pids[$$index]} || { failed=1; echo "signoff: $${names[$$index]} FAILED:"; tail -n 20 $(SIGNOFF_LOGS)/$${names[$$index]}.log; }; \
+	  wait $${pids[$$index]} || { failed=1; echo "$${names[$$index]}" >> $(SIGNOFF_LOGS)/failed.txt; \
+	    echo "signoff: $${names[$$index]} FAILED:"; tail -n 20 $(SIGNOFF_LOGS)/$${names[$$index]}.log; }; \
 	done; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] || [ "$(2)" = "go on" ]
 endef
+
+# Runs that stand in for items that sign-off cannot judge on the locked
+# limits (signoff/pending), each with the checks that the item needs
+STAND_IN_CHECKS := placement,power,ir,goals
+stand_in_run = signoff run signoff/$(1).toml -j 2 --only $(STAND_IN_CHECKS) $(if $(2),-D revision=$(2))
 
 SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE)
 
+# A sign-off step that fails does not stop the later ones, so that a release
+# run gives every configuration's verdict; the target fails at the end.
 signoff:
-	@rm -f $(SIGNOFF_LOGS)/times.txt
+	@rm -f $(SIGNOFF_LOGS)/times.txt $(SIGNOFF_LOGS)/failed.txt
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
 	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
 	  'signoff-lane-1200|$(SIGNOFF_MAKE) signoff-run-lane-1200' 'signoff-exchange-1200|$(SIGNOFF_MAKE) signoff-run-exchange-1200' \
-	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice')
-	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
+	  'stand-in-lane|$(call stand_in_run,lane-store) && $(call stand_in_run,lane-1200-store)' \
+	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice',go on)
+	$(call side_by_side,'stand-in-slice|$(call stand_in_run,slice-store,base) && $(call stand_in_run,slice-store,reduced) \
+	    && $(call stand_in_run,slice-1200-store,base) && $(call stand_in_run,slice-1200-store,reduced)' \
+	  'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-1200-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice-1200' \
 	  'signoff-slice-1200-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice-1200' \
-	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing \
-	    && $(SIGNOFF_MAKE) SLICE_REVISION=base floorplan-check-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced floorplan-check-slice')
-	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all')
-	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced; do \
+	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) sim-frames-wrap && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing \
+	    && $(SIGNOFF_MAKE) SLICE_REVISION=base floorplan-check-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced floorplan-check-slice',go on)
+	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all',go on)
+	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced \
+	  lane-store lane-1200-store slice-store-base slice-store-reduced slice-1200-store-base slice-1200-store-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
-	    $(BUILD)/signoff/$$run/report.json $$run; \
+	    $(BUILD)/signoff/$$run/report.json $$run || echo "signoff: $$run has no report"; \
 	done
 	@cat $(SIGNOFF_LOGS)/times.txt
+	@if [ -s $(SIGNOFF_LOGS)/failed.txt ]; then echo "signoff: steps that failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed.txt)"; exit 1; fi
 
 # Hand-off views of every level: GDS, abstract, timing views, clock arrivals
 # and parasitics by corner, netlist and constraints by mode, with checksums
@@ -277,16 +305,26 @@ check-handoff-sdc-bad:
 # setup and hold reports by mode and corner at both grades, from runs of the
 # current files
 HANDOFF_RUNS = lane exchange slice-$(SLICE_REVISION) lane-1200 exchange-1200 slice-1200-$(SLICE_REVISION)
+HANDOFF_STAND_INS = lane-store lane-1200-store slice-store-$(SLICE_REVISION) slice-1200-store-$(SLICE_REVISION)
 
 handoff-reports: $(addprefix signoff-current-,$(SIGNOFF_CONFIGS))
 	@for run in $(HANDOFF_RUNS); do \
 	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
-	  mkdir -p $$target; cp $$source/report.json $$target/; cp $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
+	  mkdir -p $$target; cp $$source/report.json $$target/; \
+	  if [ -f $$source/ir/VDD.log ]; then \
+	    cp $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
+	  else \
+	    echo "handoff: $$run has no IR logs, its ir item stands in signoff/pending"; \
+	  fi; \
 	  for report in $$source/timing/*/*/setup.rpt $$source/timing/*/*/hold.rpt; do \
 	    name=$$(echo $${report#$$source/timing/} | tr / _); cp $$report $$target/$$name; \
 	  done; \
 	done
-	@cp runs/runs.csv runs/signoff.csv $(HANDOFF)/reports/
+	@for run in $(HANDOFF_STAND_INS); do \
+	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
+	  mkdir -p $$target; cp $$source/report.json $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
+	done
+	@cp runs/runs.csv runs/signoff.csv signoff/pending $(HANDOFF)/reports/
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@echo "handoff: reports of $(HANDOFF_RUNS) in $(HANDOFF)/reports, $$(find $(HANDOFF) -type f | wc -l) files listed in SHA256SUMS"
 
@@ -337,7 +375,7 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 # Steps of .ci/run. The physical flow's include gives place-lane,
 # PLACED_NETLIST_lane and floorplan-check.
 CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane check-macro-gates-bad ci-equiv-lane early-lane early-exchange early-slice early-lane-1200 early-exchange-1200 early-slice-1200 floorplan-check \
-  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-reset-unqualified-bad check-latency check-latency-bad \
+  check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-reset-unqualified-bad sim-frames-wrap check-latency check-latency-bad \
   check-layout-bad check-flat-timing-bad check-clock-skew-bad
 
 ci-function:
