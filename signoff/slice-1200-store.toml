@@ -1,5 +1,10 @@
 # Demapper slice, top level, 1.2 GHz grade, on the slice's own layouts, power and IR with the lanes' power from lane-1200-store
 # Run only with --only placement,power,ir,goals, beside the whole run of slice-1200
+#
+# Sign-off takes a partition's power from a passing whole run of its own. The
+# lanes' runs cannot measure it on the locked limits, so each partition's
+# power is given here: lane-1200-store's and exchange-1200's figures at the
+# workload (runs record "Release 3.0"). Change them with those runs.
 
 include = ["signoff/slice-1200.limits.toml", "signoff/slice.common.toml", "signoff/slice-$revision.power.toml"]
 name = "slice-1200-store-$revision"
@@ -7,6 +12,9 @@ design = "designs/slice-1200.json"
 
 [vars]
 revision = "base"
+
+[power]
+macro_mw = { dmp_lane = 19.391, dmp_exchange = 95.267 }
 
 # Hardened partitions, with the physical flow's abstracts
 [[macro]]

@@ -1,5 +1,10 @@
 # Demapper slice, top level, 1.0625 GHz grade, power and IR with the lanes' power from lane-store
 # Run only with --only placement,power,ir,goals, beside the whole run of slice
+#
+# Sign-off takes a partition's power from a passing whole run of its own. The
+# lanes' runs cannot measure it on the locked limits, so each partition's
+# power is given here: lane-store's and exchange's figures at the
+# workload (runs record "Release 3.0"). Change them with those runs.
 
 include = ["signoff/slice.limits.toml", "signoff/slice.common.toml", "signoff/slice-$revision.power.toml"]
 name = "slice-store-$revision"
@@ -7,6 +12,9 @@ design = "designs/slice.json"
 
 [vars]
 revision = "base"
+
+[power]
+macro_mw = { dmp_lane = 17.336, dmp_exchange = 84.954 }
 
 # Hardened partitions, with the physical flow's abstracts
 [[macro]]
