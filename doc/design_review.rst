@@ -415,7 +415,7 @@ Review of the store parity derivative
 The plan for release 3.0, parity on every stored word with erasure of a
 failing half, was read with the landed release 2.1 before its work started,
 and faults D1 to D5 were fixed in the plan. Writing the specification and the
-RTL found two more (D6 and D7).
+RTL found two more (D6 and D7), and the first layout one (D8).
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +499,15 @@ RTL found two more (D6 and D7).
        launched for a commit, and clears the register's bit when the core
        acknowledges that transfer.
      - Bench cases with ``INVERT`` across a core reset and an APB reset.
+   * - D8
+     - The plan gave the lane's read path out of an SRAM more than 200 ps
+       left after the parity check at 833 ps. The routed lane leaves +150.8
+       ps (high SRAM) and +148.6 ps (low) at SS, since the 17-input tree,
+       the erase gate and the 16-bit fan-out of each half took about 295 ps
+       of release 2.1's +445 ps.
+     - minor
+     - None needed, since the path still has more slack than the lane's
+       worst path (+45.1 ps). The figure in the plan is corrected by the
+       runs record.
+     - ``make macro-pins-lane`` at SS (worst output setup), in runs record
+       "Store parity derivative".
