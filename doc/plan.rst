@@ -227,6 +227,13 @@ erased half as they enter the store output register, and the energy stage
 takes ``p[m]`` in place of ``c[m]`` for that half, so the noise scale's path
 into the scaled sample is not touched.
 
+At 833 ps the routed lane keeps +250.9 ps of setup at SS into the parity bits
+of the SRAMs' data inputs, against +526 to +552 ps for the sample bits, and
++148.6 ps on the read path through the check into the store output
+register, against +445 ps in release 2.1. Hold at FF into the parity bits is
++38.2 ps or more. The lane's worst path stays the noise scale into the scaled
+sample (runs record "Store parity derivative").
+
 Data flow and schedule
 ----------------------
 
