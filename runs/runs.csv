@@ -79,3 +79,11 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 024,exchange,release sign-off PASS (fresh clone; exchange-1200; 95.267 mW),74c2098,+50.5,0,+6.1,,0,45.3,17777,024-release-2.1.rst
 024,slice,release sign-off PASS (fresh clone; slice-1200-base; 190.273 mW),74c2098,+33.1,0,+8.2,,0,67.8,16384,024-release-2.1.rst
 024,slice,release sign-off PASS (fresh clone; slice-1200-reduced; 190.526 mW),74c2098,+51.1,0,+10.5,,0,73.8,16278,024-release-2.1.rst
+025,lane,finish at 833 ps (77.328 um die; flow's report),f4514a6,+41.8,0,+8.7,,0,51.6,10053,025-store-parity.rst
+025,slice,placement at 833 ps (base; 6.912 um channels),949a943,+55.9,0,+14.0,0.0876,,68.6,17187,025-store-parity.rst
+025,slice,repair on extracted wires with a second slew round at the first round's margin (base; 3215 routing violations; taken out),trial flow,,,,,3215,69.2,,025-store-parity.rst
+025,slice,finish at 833 ps (base; one driver upsized for slew; flow's report),c9ac0d0,+10.9,0,+12.2,,0,69.2,20533,025-store-parity.rst
+025,lane,working-tree sign-off (lane-1200; power and ir open; lane-1200-store 19.391 mW),0615f6a,+45.1,0,+8.5,,,51.6,9375,025-store-parity.rst
+025,slice,working-tree sign-off without the function checks (slice-1200-base),0615f6a,+9.2,0,+9.0,,,69.2,15850,025-store-parity.rst
+025,slice,working-tree sign-off without the function checks (slice-1200-reduced),0615f6a,+6.8,0,+10.3,,,75.3,15663,025-store-parity.rst
+026,slice,IR trial on release 2.1's partitions with padding of failing ends only (reduced; 1.79% drop),a161d42,+27.6,0,+9.4,,,,19904,026-three-figures.rst

@@ -11,7 +11,8 @@ once, at 833 ps, and the same layouts are signed off at two grades: 941 ps
 (1.0625 GHz, the 130 GBd chip) and 833 ps (1.2 GHz, the 150 GBd chip), at
 SS, 0.63 V, 100 C. Every SRAM and register-file clock is gated by its
 macro's own enable, so the 1.2 GHz grade draws no more than release 2.0 did
-at 1.0625 GHz.
+at 1.0625 GHz. From release 3.0 every stored sample word carries parity, and
+a half-word that fails on its feedback read is erased and counted.
 
 ![Slice after routing](doc/images/slice.png)
 
@@ -29,41 +30,50 @@ in [doc/integration.rst](doc/integration.rst).
 | 1.2 | 40ab731 | 1.1 with an a priori LLR of -16 read as -15, as a metal-only ECO of the lane | runs "Release 1.2" |
 | 2.0 | d174e0b | one layout per level built at 833 ps and signed off at 941 and 833 ps, with the -16 rule in the RTL | runs "Release 2.0" |
 | 2.1 | 74c2098 | 2.0 with a clock gate in front of every macro clock pin, the 1.2 GHz grade within 2.0's power at 1.0625 GHz | runs "Release 2.1" |
+| 3.0 | REL30_COMMIT | the store parity derivative: 256x34 SRAMs in every lane, erasure of a failing half-word and its counts over APB | runs "Release 3.0" |
 
 Each release is rebuilt and signed off from its own commit, with the locked
 limits that the commit carries: `git checkout COMMIT`, then
 `make signoff RELEASE=1`. A release's commit is not signed off beside a newer
-lock, whose files it does not hold.
+lock, whose files it does not hold. Release 2.1, the last one with the
+256x32 SRAMs and no parity, is rebuilt in a fresh clone checked out at
+74c2098, beside the locked limits of release 2.1: its own
+`signoff/*.limits.toml` are copies of them.
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 brings the 1.2 GHz grade within release 2.0's power at 1.0625
-GHz, level by level (specification, Power at the 1.2 GHz grade). Against
-release 2.0:
+Release 3.0 is the store parity derivative. Each lane stores its samples in
+two of the kit's `fakeram7_256x34` SRAMs, every word with the even parity of
+each half, and a half that fails on a feedback read is erased, so that the
+decoder gets no information from it instead of a confident wrong LLR
+(specification, Store parity and erasure). Against release 2.1:
 
-- Every SRAM and register-file clock pin has a clock gate of its own,
-  enabled by the macro's own enable and opened by the test enable
-  (specification, Macro clock gates).
-- The tree step feeds each macro gate one level above the leaves of the
-  register tree, so the macro clocks arrive earlier at FF than before, and
-  every stage of the lane and the exchange stops where a macro clock pin
-  has lost its gate.
-- `make power` reports each level's power by group on the bench's
-  sustained run with the flow's own tools, `make macro-pins-LEVEL` the
-  timing at every macro pin, and `make register-activity` which registers
-  hold in the workload.
-- Register clock gates and power recovery on the routed database were
-  judged and not taken, since each gives under 1% of the slice's power
-  (runs record "Register gating and power recovery").
+- `STORE_CTRL` (0x014) carries `ERASE` with each table set and requests a
+  self-test frame with inverted parity (`INVERT`), and `STATUS2` (0x018)
+  counts the failing halves of each lane (interface, APB registers). No pin
+  of the slice changes, and the latency stays 13 cycles.
+- The lane is 77.328 um wide (4,676.8 um2, 51.6%), and its floorplan reads
+  each SRAM's width from its master. The slice keeps its die, its pins and
+  the exchange's place, and its vertical channels narrow from 9.9 to 6.9 um.
+- The exchange's netlist and GDS are release 2.1's, byte for byte.
+- The slice's hold repair on global routes pads only failing ends, which
+  removed the cluster of feedthrough buffers behind release 2.1's worst IR
+  drop, and its repair on extracted wires upsizes the driver of any pin
+  still over its slew limit (runs records "Three figures of release 2.1
+  traced" and "Store parity derivative").
 
-A fresh clone of 74c2098 ran `make signoff RELEASE=1` in 77 minutes: all
-eight configurations ended SIGNOFF PASS with the release bars, the three
-power goals of the 1.2 GHz grade included, `make checks` passed 24 of 24
-with flat timing, clock skew and latency at both periods, the reduced
-revision's checks and both floorplan checks passed, and every GDS equalled
-the working tree's (runs record "Release 2.1"). The figures below are that
-run's, which equalled the working tree's recorded runs (runs record "Macro
-clock gates") to the last digit.
+RELEASE_RUN
+
+The locked limits of `lane` and `lane-1200` give a macro power for release
+2.1's `fakeram7_256x32` beside the `fakeram7_256x34`, and sign-off's power
+check stops on a macro power for a macro that the layout does not hold. So
+the lanes' power and IR items, the power goal of `lane-1200` and what the
+slices take from them stay open in [signoff/pending](signoff/pending), with
+a `tool:` reason, and the configurations `lane-store`, `lane-1200-store`,
+`slice-store` and `slice-1200-store` stand in for them. Those are sign-off's
+own power, IR and goal checks on the same layouts, with the locked limits
+less that one entry, and with every partition's power given to the slice.
+`make signoff` runs them beside the whole runs.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -72,77 +82,15 @@ IR drop rest on the macros' typical views and on the locked macro power.
 Where two figures are given for the slice, the first is the base revision's
 and the second the reduced one's.
 
-| Target | Specification | 1.0625 GHz grade, 941 ps: runs `lane`, `exchange`, `slice-base`, `slice-reduced` | 1.2 GHz grade, 833 ps: runs `lane-1200`, `exchange-1200`, `slice-1200-base`, `slice-1200-reduced` | Check |
-|---|---|---|---|---|
-| Power at the workload | at 833 ps at most 20.4 / 105.4 / 204.1 mW (lane / exchange / slice), release 2.0's at 941 ps | lane 16.9 mW, exchange 85.0 mW, slice 169.8 / 170.0 mW (est.) | lane 18.9 mW, exchange 95.3 mW, slice 190.3 / 190.5 mW (est.) | sign-off, power and goals |
-| Setup at SS, func | slack >= 0 | lane +114.1 ps, exchange +75.3 ps, slice +87.1 / +110.3 ps; flat +82.8 / +103.8 ps (est.) | lane +50.9 ps, exchange +50.5 ps, slice +33.1 / +51.1 ps; flat +28.8 / +44.6 ps (est.) | sign-off, slack; `make check-flat-timing` |
-| Hold at FF | slack >= 0 | lane +5.9 ps, exchange +6.1 ps, slice +8.2 / +10.5 ps; flat +6.6 / +6.6 ps (est.) | the same | sign-off, slack; `make check-flat-timing` |
-| Port registers' clock arrivals at SS | within 5% of the period of their mean | 32.4 / 26.7 ps of 47.05 ps | 32.4 / 26.7 ps of 41.65 ps | sign-off, clocks |
-| Clock means across partitions | within 25 ps | 15.6 / 14.7 ps at SS, 12.2 / 11.7 ps at FF | the same | `make check-clock-skew` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.14%, exchange 0.28%, slice 1.57% / 1.82% (est.) | lane 0.16%, exchange 0.31%, slice 1.77% / 2.06% (est.) | sign-off, ir |
-| Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | 2.00 | sign-off, bench (testbench run `test=workload`) |
-| Latency to an interleaver bank | <= 15 cycles | 13 on every beat | 13 on every beat | `make check-latency` |
-| -16 rule | an a priori LLR of -16 is read as -15 | the bench passes; the lane's fault without it fails the bench | the bench passes | sign-off, bench and faults |
-| Reset lengths in the bench | at least the longer of 54 `clk` and 5 `pclk` cycles | 50.96 ns at the least | 50.15 ns at the least | `make sim`, `make sim CORE_PERIOD_PS=941` |
-| SLVT share | <= 35% of cells | 3.7% overall; lane 5.8%, exchange 0.1%, top 2.9% (one layout) | the same | `make check-vt` |
-| Die area, lane / exchange / slice | at most 4,500 / 13,550 / 51,600 um2 | 4,493.9 / 13,183.2 / 50,207.5 and 46,148.6 um2 | the same | sign-off, goals |
-| Utilization, lane / exchange | 51.0 to 52% / 45.0 to 46%, spares in | 51.7% / 45.3% | the same | `make check-layout` |
-| Channels between partitions | <= 12 um | 9.9 to 10.2 um | the same | `make check-layout` |
-| Outline and pins | release 1.0's slice outline and every pin in both revisions | 1,785 of 1,785 pins and the die as listed, both revisions | the same | `make check-release-pins` |
-| Lane and exchange GDS in both revisions | identical | identical on every layer | the same | `make check-identity` |
-| DRC beyond a stock block, LVS | none, clean | 0 and clean at every level | the same | sign-off, drc and lvs |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | slice 100% and 100%; 28/30 and 20/20 (exchange, slice), 30/30 and 20/20 (lane) | the same | sign-off, coverage and mutants |
-
-| Level | Cells, without taps and fill | Of them spare cells | Spare clusters |
-|---|---|---|---|
-| lane (each of four) | 9,107 | 156 (1.7%) | 12 |
-| exchange | 17,777 | 312 (1.8%) | 24 |
-| top's own, base / reduced | 16,384 / 16,278 | 234 | 18 / 18 |
-
-Cells are sign-off's placed cells (the plan gave 21,000 / 22,500 / 10,000).
-The spare mix, grid and ties are in the specification (Spare cells). The
-clock checks and flat hold read the same at both periods, since the period
-enters neither. For 64 slices the 1.2 GHz grade draws 12.2 W (190.5 mW a
-slice), against 14.7 W in release 2.0 and 13.1 W at 1.0625 GHz.
+TARGET_TABLE
 
 ### Closed
 
-- All eight configurations pass sign-off with the release bars from a
-  fresh clone of 74c2098, the three power goals of the 1.2 GHz grade
-  included, with nothing open ([signoff/pending](signoff/pending) is
-  empty), and `make checks` passes with flat timing, clock skew and latency
-  run at both grades.
-- The hand-off carries both revisions' GDS, LEF, Liberty, netlists and
-  SPEF, the sign-off reports of both grades, and SDC by mode for each grade
-  (`LEVEL.MODE.941ps.sdc`, `LEVEL.MODE.833ps.sdc`), with their checksums
-  in runs record "Release 2.1".
+CLOSED
 
 ### Open
 
-- Every timing, power and IR figure is an estimate, since the kit's SRAM and
-  register file have typical views only.
-- The slice's worst setup paths at 833 ps have +33.1 ps (base) and +51.1 ps
-  (reduced) in sign-off, and +28.8 / +44.6 ps flat. Hold at FF is the
-  thinnest margin: +5.9 ps in the lane and +6.1 ps in the exchange, and +6.6
-  ps flat.
-- The reduced revision's IR drop at 833 ps rose to 2.06% of its 2.5%, from
-  1.86% in release 2.0 at less power, at a cluster of slew buffers on the
-  east edge (x = 320 um, y = 108 um). The cause was not traced.
-- The tree builder makes more clock buffers than in release 2.0 for the
-  same registers (142 against 112 in the lane), which costs 0.12 mW a lane
-  and 0.08 mW in the exchange (runs record "Macro clock gates").
-- Four mutants survive, each stated with its reason in runs record "Release
-  2.1": a lane stage gate's test enable at 0, which no port can observe; the
-  exchange's 15-beat start term, which never binds in this read-out; a
-  store SRAM gate's enable at 1, which holds the gate open and changes power
-  only; and an interleaver bank's write clock inverted, which writes the
-  same word half a cycle later, before any read of it.
-- An extrinsic LLR does not depend on its own a priori LLR, so a -16 shows
-  only through the sample's other LLRs.
-- The top's spare clusters lie in its channels and strips; the three grid
-  cells over the exchange's middle have none.
-- The FRAMES counter's wrap at 65,536 is not simulated. DRC runs on a sample
-  of each die's windows, as sign-off draws them.
+OPEN
 
 The records under [runs/](runs/) give the history and every known weakness.
 
