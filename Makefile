@@ -223,7 +223,9 @@ define side_by_side
 endef
 
 # Runs that stand in for items that sign-off cannot judge on the locked
-# limits (signoff/pending), each with the checks that the item needs
+# limits (signoff/pending), each with the checks that the item needs. The
+# slices' goals item for throughput has no figure in such a run, so each
+# stand-in runs whatever the one before it gave.
 STAND_IN_CHECKS := placement,power,ir,goals
 stand_in_run = signoff run signoff/$(1).toml -j 2 --only $(STAND_IN_CHECKS) $(if $(2),-D revision=$(2))
 
@@ -236,10 +238,10 @@ signoff:
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
 	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
 	  'signoff-lane-1200|$(SIGNOFF_MAKE) signoff-run-lane-1200' 'signoff-exchange-1200|$(SIGNOFF_MAKE) signoff-run-exchange-1200' \
-	  'stand-in-lane|$(call stand_in_run,lane-store) && $(call stand_in_run,lane-1200-store)' \
+	  'stand-in-lane|missed=0; $(call stand_in_run,lane-store) || missed=1; $(call stand_in_run,lane-1200-store) || missed=1; [ $$missed -eq 0 ]' \
 	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice',go on)
-	$(call side_by_side,'stand-in-slice|$(call stand_in_run,slice-store,base) && $(call stand_in_run,slice-store,reduced) \
-	    && $(call stand_in_run,slice-1200-store,base) && $(call stand_in_run,slice-1200-store,reduced)' \
+	$(call side_by_side,'stand-in-slice|missed=0; $(call stand_in_run,slice-store,base) || missed=1; $(call stand_in_run,slice-store,reduced) || missed=1; \
+	    $(call stand_in_run,slice-1200-store,base) || missed=1; $(call stand_in_run,slice-1200-store,reduced) || missed=1; [ $$missed -eq 0 ]' \
 	  'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-1200-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice-1200' \
