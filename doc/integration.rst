@@ -595,12 +595,18 @@ The specification (Power) sets a static IR budget of 3%, shared as 2.5% for
 the top and 0.5% inside each partition, and the locked sign-off limits hold
 each level to its share. The partitions are measured with ideal supplies at
 their own pins, and the slice with its partitions drawing current at their
-pins and with its supply at the bump points. The figures below come from the
-whole sign-off runs of runs record "Macro clock gates" on the layouts of
-release 2.1, at each grade, with power taken at the typical corner on the
-workload run. The 1.2 GHz grade's limits take the macro power at 941/833
-times the specification's, and hold each level's power at 833 ps to release
-2.0's at 941 ps (20.4, 105.4 and 204.1 mW).
+pins and with its supply at the bump points. The figures below come from
+the release run of release 3.0 (runs record "Release 3.0"), at each grade,
+with power taken at the typical corner on the workload run. The 1.2 GHz
+grade's limits take the macro power at 941/833 times the specification's,
+scaled by 34/32 for the 256x34 store SRAM (4.25 and 4.81 mW), and hold each
+level's power at 833 ps to release 2.0's at 941 ps (20.4, 105.4 and 204.1
+mW). The lanes' figures and the slices' come from the stand-in runs
+(``lane-store``, ``lane-1200-store``, ``slice-store`` and
+``slice-1200-store``), because sign-off's power check stops on the locked
+limits' entry for the 256x32 SRAM that the lane no longer holds, and a slice
+takes a partition's power only from a passing run of the partition's own
+(README, Release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +618,9 @@ times the specification's, and hold each level's power at 833 ps to release
      - Power at the workload, 941 / 833 ps
    * - lane
      - 0.5%
-     - 0.14% (``VSS``, 1.00 mV)
-     - 0.16% (``VSS``, 1.13 mV)
-     - 16.9 / 18.9 mW
+     - 0.19% (1.33 mV)
+     - 0.21% (1.49 mV)
+     - 17.3 / 19.4 mW
    * - exchange
      - 0.5%
      - 0.28% (``VDD``, 1.94 mV)
@@ -622,22 +628,21 @@ times the specification's, and hold each level's power at 833 ps to release
      - 85.0 / 95.3 mW
    * - slice, base
      - 2.5%
-     - 1.57% (``VDD``, 11.0 mV)
-     - 1.77% (``VDD``, 12.4 mV)
-     - 169.8 / 190.3 mW
+     - 1.47% (10.3 mV)
+     - 1.66% (11.6 mV)
+     - 171.6 / 192.4 mW
    * - slice, reduced
      - 2.5%
-     - 1.82% (``VDD``, 12.8 mV)
-     - 2.06% (``VDD``, 14.4 mV)
-     - 170.0 / 190.5 mW
+     - 1.58% (11.0 mV)
+     - 1.78% (12.4 mV)
+     - 171.7 / 192.4 mW
 
 The slice's power counts each partition copy with the power of its own run
-at the same grade. The worst drops at the top and inside the exchange add up
-to at most 2.37%, in the reduced revision at 833 ps. Release 2.0 drew 20.4 /
-22.9 mW a lane, 105.4 / 118.9 mW in the exchange and 204.1 / 229.7 mW a
-slice, and the difference is the macro clock gates' (specification, Power at
-the 1.2 GHz grade). Note that the locked macro figures (4 and 6 mW a macro,
-4.52 and 6.78 mW at 833 ps) are added to every macro whatever its clock
+at the same grade. Release 2.1 drew 16.9 / 18.9 mW a lane and 169.8 / 190.3
+mW a slice (base), and its reduced revision dropped 2.06% at 833 ps, at a
+cluster of feedthrough buffers that the slice's hold repair on global routes
+no longer places (runs record "Three figures of release 2.1 traced"). Note
+that the locked macro figures are added to every macro whatever its clock
 does, on top of the kit views' gated power.
 
 Supply pins of the abstracts
@@ -734,10 +739,10 @@ figure that touches them.
 Estimates
 ---------
 
-The figures below come from the whole sign-off runs of runs record
-"Macro clock gates" on the layouts of release 2.1, and the flat figures from
-the project's flat timing check on the same layouts. All of them are
-estimates. Hold reads the same at both grades.
+The figures below come from the release run of release 3.0 (runs record
+"Release 3.0"), and the flat figures from the project's flat timing check on
+the same layouts. All of them are estimates. Hold reads the same at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -748,25 +753,25 @@ estimates. Hold reads the same at both grades.
      - Slice, base
      - Slice, reduced
    * - worst setup slack at SS, 941 ps
-     - +114.1 ps
+     - +98.0 ps
      - +75.3 ps
-     - +87.1 ps
-     - +110.3 ps
+     - +77.1 ps
+     - +79.8 ps
    * - worst setup slack at SS, 833 ps
-     - +50.9 ps
+     - +45.1 ps
      - +50.5 ps
-     - +33.1 ps
-     - +51.1 ps
+     - +9.2 ps
+     - +6.8 ps
    * - worst hold slack at FF
-     - +5.9 ps
+     - +8.5 ps
      - +6.1 ps
-     - +8.2 ps
-     - +10.5 ps
+     - +9.0 ps
+     - +10.3 ps
    * - flat setup at SS, 941 / 833 ps
      -
      -
-     - +82.8 / +28.8 ps
-     - +103.8 / +44.6 ps
+     - +74.3 / +13.6 ps
+     - +80.0 / +10.7 ps
    * - flat hold at FF
      -
      -
@@ -776,9 +781,9 @@ estimates. Hold reads the same at both grades.
 Every timing figure that touches the SRAM or the register file rests on
 their typical views. The slice's timing is read through the partitions'
 timing views, which carry those views too. Power and IR drop rest on the
-macros' typical views and on the locked macro power of 4 mW for each SRAM
-and 6 mW for each register file (4.52 and 6.78 mW at the 1.2 GHz grade),
-which sign-off adds to what their Liberty views give. The workload's activity comes from a run without cell
+macros' typical views and on the locked macro power of 4.25 mW for each
+256x34 SRAM and 6 mW for each register file (4.81 and 6.78 mW at the 1.2 GHz
+grade), which sign-off adds to what their Liberty views give. The workload's activity comes from a run without cell
 delays, so glitch power is left out.
 
 Test

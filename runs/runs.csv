@@ -87,3 +87,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 025,slice,working-tree sign-off without the function checks (slice-1200-base),0615f6a,+9.2,0,+9.0,,,69.2,15850,025-store-parity.rst
 025,slice,working-tree sign-off without the function checks (slice-1200-reduced),0615f6a,+6.8,0,+10.3,,,75.3,15663,025-store-parity.rst
 026,slice,IR trial on release 2.1's partitions with padding of failing ends only (reduced; 1.79% drop),a161d42,+27.6,0,+9.4,,,,19904,026-three-figures.rst
+027,lane,release sign-off FAIL on power ir and record only (fresh clone; lane-1200; lane-1200-store 19.391 mW),0615f6a,+45.1,0,+8.5,,0,51.6,9375,027-release-3.0.rst
+027,exchange,release sign-off PASS (fresh clone; exchange-1200; 95.267 mW),0615f6a,+50.5,0,+6.1,,0,45.3,17777,027-release-3.0.rst
+027,slice,release checks PASS 25 of 25; slice sign-off runs not ended (fresh clone; slice-1200-store-base 192.389 mW),0615f6a,,,,,,,,027-release-3.0.rst
