@@ -12,7 +12,7 @@ Release run, 0615f6a
 A fresh clone of 0615f6a ran ``make signoff RELEASE=1`` from 21:55 UTC. The
 layouts, the partition runs, the lanes' stand-ins and the checks ran to
 their end. The slices' four runs and the hand-off had not ended when the
-session closed, 80 minutes after the slice runs started, so the slices'
+session closed, about 65 minutes after the slice runs started, so the slices'
 release verdicts and the hand-off's checksums are not on record. Step times
 from the run's ``times.txt``:
 

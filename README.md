@@ -70,7 +70,7 @@ which the locked limits stop, and the stand-ins passed their power, IR and
 goal checks. `make checks` passed 25 of 25, with the reduced revision's
 checks, flat timing, clock skew and latency at both grades, and the GDS of
 every level equalled the working tree's. The four slice runs had not ended
-when the session closed, 80 minutes into them, after every one of their
+when the session closed, about 65 minutes into them, after every one of their
 checks that had finished had passed; so the release's slice verdicts and
 its hand-off are not on record. The slice figures below are the working
 tree's sign-off runs of the same layouts (without the function checks) and
