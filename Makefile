@@ -222,13 +222,6 @@ define side_by_side
 	[ $$failed -eq 0 ] || [ "$(2)" = "go on" ]
 endef
 
-# Runs that stand in for items that sign-off cannot judge on the locked
-# limits (signoff/pending), each with the checks that the item needs. The
-# slices' goals item for throughput has no figure in such a run, so each
-# stand-in runs whatever the one before it gave.
-STAND_IN_CHECKS := placement,power,ir,goals
-stand_in_run = signoff run signoff/$(1).toml -j 2 --only $(STAND_IN_CHECKS) $(if $(2),-D revision=$(2))
-
 SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE)
 
 # A sign-off step that fails does not stop the later ones, so that a release
@@ -238,19 +231,15 @@ signoff:
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
 	$(call side_by_side,'signoff-lane|$(SIGNOFF_MAKE) signoff-run-lane' 'signoff-exchange|$(SIGNOFF_MAKE) signoff-run-exchange' \
 	  'signoff-lane-1200|$(SIGNOFF_MAKE) signoff-run-lane-1200' 'signoff-exchange-1200|$(SIGNOFF_MAKE) signoff-run-exchange-1200' \
-	  'stand-in-lane|missed=0; $(call stand_in_run,lane-store) || missed=1; $(call stand_in_run,lane-1200-store) || missed=1; [ $$missed -eq 0 ]' \
 	  'slice-layouts|$(SIGNOFF_MAKE) SLICE_REVISION=base gds-slice abstract-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced gds-slice abstract-slice',go on)
-	$(call side_by_side,'stand-in-slice|missed=0; $(call stand_in_run,slice-store,base) || missed=1; $(call stand_in_run,slice-store,reduced) || missed=1; \
-	    $(call stand_in_run,slice-1200-store,base) || missed=1; $(call stand_in_run,slice-1200-store,reduced) || missed=1; [ $$missed -eq 0 ]' \
-	  'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
+	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-1200-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice-1200' \
 	  'signoff-slice-1200-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice-1200' \
 	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) sim-frames-wrap && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing \
 	    && $(SIGNOFF_MAKE) SLICE_REVISION=base floorplan-check-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced floorplan-check-slice',go on)
 	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all',go on)
-	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced \
-	  lane-store lane-1200-store slice-store-base slice-store-reduced slice-1200-store-base slice-1200-store-reduced; do \
+	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
 	    $(BUILD)/signoff/$$run/report.json $$run || echo "signoff: $$run has no report"; \
 	done
@@ -307,24 +296,14 @@ check-handoff-sdc-bad:
 # setup and hold reports by mode and corner at both grades, from runs of the
 # current files
 HANDOFF_RUNS = lane exchange slice-$(SLICE_REVISION) lane-1200 exchange-1200 slice-1200-$(SLICE_REVISION)
-HANDOFF_STAND_INS = lane-store lane-1200-store slice-store-$(SLICE_REVISION) slice-1200-store-$(SLICE_REVISION)
 
 handoff-reports: $(addprefix signoff-current-,$(SIGNOFF_CONFIGS))
 	@for run in $(HANDOFF_RUNS); do \
 	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
-	  mkdir -p $$target; cp $$source/report.json $$target/; \
-	  if [ -f $$source/ir/VDD.log ]; then \
-	    cp $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
-	  else \
-	    echo "handoff: $$run has no IR logs, its ir item stands in signoff/pending"; \
-	  fi; \
+	  mkdir -p $$target; cp $$source/report.json $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
 	  for report in $$source/timing/*/*/setup.rpt $$source/timing/*/*/hold.rpt; do \
 	    name=$$(echo $${report#$$source/timing/} | tr / _); cp $$report $$target/$$name; \
 	  done; \
-	done
-	@for run in $(HANDOFF_STAND_INS); do \
-	  source=$(BUILD)/signoff/$$run; target=$(HANDOFF)/reports/$$run; \
-	  mkdir -p $$target; cp $$source/report.json $$source/ir/VDD.log $$source/ir/VSS.log $$target/; \
 	done
 	@cp runs/runs.csv runs/signoff.csv signoff/pending $(HANDOFF)/reports/
 	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
