@@ -81,7 +81,7 @@ equiv-%: synth-%
 
 # Simulation of the slice's bench at the grade's period, one run for each plusargs entry
 SIM_DIR := $(BUILD)/sim/$(CORE_PERIOD_PS)
-SIM_FILES = $(call rtl_files,slice) $(wildcard tb/macros/*.sv) $(call bench_field,files)
+SIM_FILES = $(call rtl_files,slice) $(wildcard tb/macros/*.sv) $(call bench_field,files) $(wildcard tb/checks/*.sv)
 SIM_PERIOD_NS := $(shell $(PYTHON) -c 'print($(CORE_PERIOD_PS) / 1000)')
 
 # The kit models its clock gate in the RVT flavour only, so a run-time copy

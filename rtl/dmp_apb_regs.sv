@@ -23,6 +23,7 @@ module dmp_apb_regs (
   // Store control
   output logic        erase,
   output logic        invert,
+  output logic        invert_write,
   input  logic        invert_taken,
 
   // Status snapshot
@@ -82,7 +83,10 @@ module dmp_apb_regs (
 
   assign commit = write & select_ctrl & pwdata[0];
 
-  // Store control. A self-test request stays set until the core has taken the transfer that carries it.
+  // Store control. A self-test request stays set until the core has taken
+  // the transfer that carries it.
+  assign invert_write = write & select_store_ctrl;
+
   always_ff @(posedge pclk) begin
     if (rst) begin
       erase <= 1'b1;

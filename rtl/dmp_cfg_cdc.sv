@@ -9,6 +9,7 @@ module dmp_cfg_cdc (
   input  logic [31:0] prior,
   input  logic        erase,
   input  logic        invert,
+  input  logic        invert_write,
   output logic        busy,
   output logic        invert_taken,
 
@@ -57,7 +58,7 @@ module dmp_cfg_cdc (
 
   // Hold a commit until the handshake is idle
   assign idle = ~request_q & ~ack_seen;
-  assign launch = pending_q & idle;
+  assign launch = pending_q & idle & ~apb_rst;
 
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
@@ -98,13 +99,15 @@ module dmp_cfg_cdc (
     end
   end
 
-  // Report a self-test request as taken once the core acknowledges its transfer
+  // Report a self-test request as taken once the core acknowledges its
+  // transfer. A write of STORE_CTRL after the launch, or at its edge, is a
+  // request of its own and stays.
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
       invert_sent_q <= 1'b0;
     end else if (launch) begin
-      invert_sent_q <= invert & commit_q;
-    end else if (invert_taken) begin
+      invert_sent_q <= invert & commit_q & ~invert_write;
+    end else if (invert_write | invert_taken) begin
       invert_sent_q <= 1'b0;
     end
   end

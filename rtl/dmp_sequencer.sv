@@ -73,7 +73,7 @@ module dmp_sequencer
   logic                        start_q;
   logic                        last_q;
   logic                        decision_q;
-  logic                        candidate_q;
+  logic [1:0]                  belongs_q;
   logic                        final_beat_q;
 
   logic                        accept;
@@ -87,11 +87,13 @@ module dmp_sequencer
   logic [FRAME_WIDTH-1:0]      candidate_frame;
   logic [FRAME_WIDTH-1:0]      half_frame [2];
   logic [1:0]                  half_pending;
-  logic [1:0]                  belongs;
   logic [1:0]                  usable;
   logic [1:0]                  drop;
   logic [1:0]                  stale;
   logic [1:0]                  take_half;
+  logic [STORE_SLOTS-1:0]      pending_next;
+  logic [1:0]                  valid_next;
+  logic [1:0]                  belongs_next;
 
   // Equalizer handshake
   assign eq_ready = eq_ready_q & ~port_rst;
@@ -104,21 +106,23 @@ module dmp_sequencer
   assign feedback_issue = state_q == FEEDBACK_RUN;
   assign feedback_end = (state_q == FEEDBACK_RUN || state_q == FEEDBACK_IDLE) && (&feedback_beat_q);
 
-  // Pick the older complete a priori frame whose stored frame still waits
+  // Pick the older complete a priori frame whose stored frame still waits.
+  // Whether a half belongs is registered from the edge before, so that only
+  // apr_full meets the decision. It is one edge late only where the half has
+  // just started a frame, and such a half is never full.
   assign half_frame[0] = apr_frame[FRAME_WIDTH-1:0];
   assign half_frame[1] = apr_frame[2*FRAME_WIDTH-1:FRAME_WIDTH];
   assign half_pending[0] = pending_q[half_frame[0]];
   assign half_pending[1] = pending_q[half_frame[1]];
-  assign belongs = valid_q & half_pending;
-  assign usable = apr_full & owned_q & belongs;
-  assign drop = apr_full & owned_q & ~belongs;
+  assign usable = apr_full & owned_q & belongs_q;
+  assign drop = apr_full & owned_q & ~belongs_q;
   assign candidate_exists = |usable;
   assign candidate_half = (&usable) ? ~last_start_q : usable[1];
   assign candidate_frame = half_frame[candidate_half];
 
   // Start the feedback slot from a registered half_ok only
   assign start_feedback = (state_q == FEEDBACK_WAIT && half_ok[next_half_q])
-                        || (last_beat && candidate_q && half_ok[next_half_q]);
+                        || (last_beat && candidate_exists && half_ok[next_half_q]);
 
   // A first-pass start makes a priori frames of the same number stale
   assign stale[0] = start_q & (half_frame[0] == frame_q);
@@ -137,7 +141,7 @@ module dmp_sequencer
       case (state_q)
         FIRST_PASS: begin
           if (last_beat) begin
-            if (!candidate_q) begin
+            if (!candidate_exists) begin
               state_q <= FEEDBACK_IDLE;
             end else if (half_ok[next_half_q]) begin
               state_q <= FEEDBACK_RUN;
@@ -193,17 +197,13 @@ module dmp_sequencer
     end
   end
 
-  // Register the last-beat flag and the candidate, so that eq_valid only
-  // meets a few gates on its way to the sequencer's registers. The candidate
-  // is one edge old at the decision, and the half and slot held for the
-  // feedback slot come from the same edge.
+  // Register the last-beat flag, so that eq_valid only meets a few gates on
+  // its way to the sequencer's registers
   always_ff @(posedge clk) begin
     if (rst) begin
       final_beat_q <= 1'b0;
-      candidate_q <= 1'b0;
     end else begin
       final_beat_q <= first_issue ? (first_beat_q == BEAT_INDEX_WIDTH'(FRAME_BEATS - 2)) : (&first_beat_q);
-      candidate_q <= candidate_exists;
     end
   end
 
@@ -217,7 +217,7 @@ module dmp_sequencer
     end else begin
       start_q <= slot_start;
       last_q <= last_beat;
-      decision_q <= last_beat & candidate_q;
+      decision_q <= last_beat & candidate_exists;
     end
   end
 
@@ -250,13 +250,20 @@ module dmp_sequencer
   end
 
   // Store slots waiting for their feedback pass, and their table sets
+  always_comb begin
+    pending_next = pending_q;
+    if (start_q) begin
+      pending_next[frame_q] = 1'b1;
+    end else if (feedback_issue & feedback_end) begin
+      pending_next[feedback_slot_q] = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_q <= '0;
-    end else if (start_q) begin
-      pending_q[frame_q] <= 1'b1;
-    end else if (feedback_issue & feedback_end) begin
-      pending_q[feedback_slot_q] <= 1'b0;
+    end else begin
+      pending_q <= pending_next;
     end
   end
 
@@ -272,10 +279,23 @@ module dmp_sequencer
   assign set_in_use[1] = |(pending_q & tag_q);
 
   // Track the de-interleaver halves from their start pulses
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      valid_next[half] = valid_q[half];
+      if (apr_start[half]) begin
+        valid_next[half] = half_pending[half] & ~stale[half];
+      end else if (stale[half]) begin
+        valid_next[half] = 1'b0;
+      end
+      belongs_next[half] = valid_next[half] & pending_next[half_frame[half]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       owned_q <= '0;
       valid_q <= '0;
+      belongs_q <= '0;
       last_start_q <= 1'b0;
     end else begin
       for (int half = 0; half < 2; half++) begin
@@ -284,12 +304,9 @@ module dmp_sequencer
         end else if (drop[half] | take_half[half]) begin
           owned_q[half] <= 1'b0;
         end
-        if (apr_start[half]) begin
-          valid_q[half] <= half_pending[half] & ~stale[half];
-        end else if (stale[half]) begin
-          valid_q[half] <= 1'b0;
-        end
       end
+      valid_q <= valid_next;
+      belongs_q <= belongs_next;
       if (apr_start[1]) begin
         last_start_q <= 1'b1;
       end else if (apr_start[0]) begin

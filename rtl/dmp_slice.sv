@@ -99,6 +99,7 @@ module dmp_slice
   logic                              busy;
   logic                              erase;
   logic                              invert;
+  logic                              invert_write;
   logic                              invert_taken;
 
   logic                              frame_event;
@@ -373,6 +374,7 @@ module dmp_slice
     .busy         (busy),
     .erase        (erase),
     .invert       (invert),
+    .invert_write (invert_write),
     .invert_taken (invert_taken),
     .status0      (status[31:0]),
     .status1      (status[41:32]),
@@ -387,6 +389,7 @@ module dmp_slice
     .prior        (prior),
     .erase        (erase),
     .invert       (invert),
+    .invert_write (invert_write),
     .busy         (busy),
     .invert_taken (invert_taken),
     .clk          (clk),

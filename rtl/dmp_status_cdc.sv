@@ -28,8 +28,10 @@ module dmp_status_cdc #(
     .out (ack_seen)
   );
 
-  // Renew the snapshot whenever the handshake is idle
-  assign launch = ~request_q & ~ack_seen;
+  // Renew the snapshot whenever the handshake is idle. The reset forces the
+  // request low while the APB side may still take the held data, so nothing
+  // is loaded during it.
+  assign launch = ~core_rst & ~request_q & ~ack_seen;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
