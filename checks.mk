@@ -90,7 +90,7 @@ check-scan-bad: $(CHECK_CELLS)
 # $(call patched_rtl,PATCH,DIR): the slice's RTL copied into DIR and patched there
 patched_rtl = rm -rf $(2)/rtl && mkdir -p $(2) && cp --parents $(call rtl_files,slice) $(2)/ && patch -s -d $(2) -p1 < $(1)
 
-CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|pins|identity|designs|macro gates
+CHECK_NAMES := scan|reset|vt|layout|latency|timing|skew|budget|pins|identity|designs|macro gates
 RTL_MODELS := $(CHECK_CELLS_DIR)/L_asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
 
 # $(call expect_failure,TARGET,COMMAND,LOG,PATTERN): pass only if the command fails with PATTERN in its output
@@ -386,10 +386,46 @@ check-macro-gates-bad:
 
 .PHONY: check-macro-gates-bad
 
+# Top's part of the paths at the exchange's control and status pins, on the
+# flow's extraction at both grades: each pin's slack in the flat slice against
+# its slack in the exchange alone, whose constraints give the shares
+BUDGET_PATTERNS := wr_* rd_* apr_* half_ok*
+BUDGET_GROUPS := wr_* rd_* apr_drop* half_ok* apr_full* apr_frame* apr_start* apr_stray
+BUDGET_DIR = $(CHECKS_DIR)/budget/$(SLICE_REVISION)
+budget_block_spefs = $(foreach lane,xi xq yi yq,u_lane_$(lane) $(call pnr_dir,lane)/finish.spef) u_exchange $(call pnr_dir,exchange)/finish.spef
+
+# $(call pin_slack,TOP,NETLISTS,TOP_SPEF,BLOCK_SPEFS,SDC,PREFIX,REPORT)
+pin_slack = PIN_TOP=$(1) PIN_LIBS="$(call flat_libs,SS)" PIN_NETLISTS="$(2)" PIN_SPEF_TOP=$(3) PIN_SPEF_BLOCKS="$(4)" \
+  PIN_SDC=$(5) PIN_PREFIX=$(6) PIN_PATTERNS="$(BUDGET_PATTERNS)" PIN_REPORT=$(7) $(OPEN_STA) -no_init -exit $(CHECK_SCRIPTS)/pin_slack.tcl
+
+# $(call partition_budget,OWN,TOP,PERIOD)
+partition_budget = $(PYTHON) $(CHECK_SCRIPTS)/partition_budget.py --own $(1) --top $(2) --shares signoff/exchange.common.toml \
+  --groups $(BUDGET_GROUPS) --period $(3)
+
+check-partition-budgets:
+	@mkdir -p $(BUDGET_DIR)
+	@failed=0; \
+	$(foreach period,$(GRADE_PERIODS), \
+	  echo "budget: $(SLICE_REVISION) at $(period) ps"; status=0; \
+	  { CORE_PERIOD_PS=$(period) $(call pin_slack,dmp_exchange,$(call pnr_dir,exchange)/finish.v,$(call pnr_dir,exchange)/finish.spef,,constraints/exchange.func.sdc,,$(BUDGET_DIR)/own_$(period).txt) \
+	  && CORE_PERIOD_PS=$(period) $(call pin_slack,dmp_slice,$(foreach level,lane exchange slice,$(call pnr_dir,$(level))/finish.v),$(call pnr_dir,slice)/finish.spef,$(budget_block_spefs),constraints/slice.func.sdc,u_exchange,$(BUDGET_DIR)/top_$(period).txt) \
+	  && $(call partition_budget,$(BUDGET_DIR)/own_$(period).txt,$(BUDGET_DIR)/top_$(period).txt,$(period)); } \
+	    > $(BUDGET_DIR)/$(period).log 2>&1 || status=$$?; \
+	  grep '^budget: ' $(BUDGET_DIR)/$(period).log || true; \
+	  if [ $$status -ne 0 ] || ! tail -1 $(BUDGET_DIR)/$(period).log | grep -q '^budget: PASS'; then failed=$$((failed + 1)); fi;) \
+	if [ $$failed -ne 0 ]; then echo "budget: FAIL the top's part of $(SLICE_REVISION), $$failed of $(words $(GRADE_PERIODS)) periods failed, logs in $(BUDGET_DIR)"; exit 1; fi; \
+	echo "budget: PASS the top's part of $(SLICE_REVISION) within the exchange's shares at $(GRADE_PERIODS) ps"
+
+# The check must fail where the top leaves 40 ps less than the exchange on one status pin
+check-partition-budgets-bad:
+	$(call expect_failure,$@,$(call partition_budget,$(CHECK_CASES)/budget_own.txt,$(CHECK_CASES)/budget_top_late.txt,833),$(CHECKS_DIR)/budget_bad/check.log,budget: output apr_frame.*OVER)
+
+.PHONY: check-partition-budgets check-partition-budgets-bad
+
 # All checks, and the bad inputs that each must fail on
 
-CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-pins check-release-pins check-identity check-designs
-CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-reset-unqualified-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad check-macro-gates-bad
+CHECKS := check-scan check-reset check-vt check-layout check-latency check-flat-timing check-clock-skew check-partition-budgets check-pins check-release-pins check-identity check-designs
+CHECKS_BAD := check-designs-bad check-scan-bad check-reset-bad check-reset-unqualified-bad check-vt-bad check-layout-bad check-latency-bad check-flat-timing-bad check-clock-skew-bad check-pins-bad check-release-pins-bad check-identity-bad check-handoff-sdc-bad check-macro-gates-bad check-partition-budgets-bad
 
 checks:
 	@passed=0; failed=0; \

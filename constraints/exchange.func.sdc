@@ -27,15 +27,24 @@ set_input_delay {*}$core -min 0 [get_ports {lane_ext_data[*]}]
 set_output_delay {*}$core -max [period_share $crossing_share $core_period] [get_ports {lane_apr_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {lane_apr_data[*]}]
 
-# Sequencer control, reset and status, register to register with the top's
-# logic right above the exchange. The short wire lets inputs arrive at 31.9% of
-# the period, which leaves core_rst most of the cycle to fan out.
-set control [get_ports {core_rst wr_valid wr_half wr_beat[*] wr_frame[*] wr_pass rd_valid rd_half rd_beat[*] apr_drop[*]}]
-set_input_delay {*}$core -max [period_share 31.9 $core_period] $control
+# Core reset, from the top's reset register beside the exchange, whose clock
+# to output and short wire take under a third of the cycle
+set_input_delay {*}$core -max [period_share 31.9 $core_period] [get_ports core_rst]
+set_input_delay {*}$core -min 0 [get_ports core_rst]
+
+# Sequencer control and status. The sequencer is fenced between the west lane
+# rows, 122 to 242 um of wire from these pins across the east lane column, and
+# the status signals then meet the sequencer's pick logic. The slice's flow
+# holds the top to the same shares.
+set control [get_ports {wr_valid wr_half wr_beat[*] wr_frame[*] wr_pass rd_valid rd_half rd_beat[*] apr_drop[*]}]
+set_input_delay {*}$core -max [period_share 50.0 $core_period] $control
 set_input_delay {*}$core -min 0 $control
-set status [get_ports {half_ok[*] apr_full[*] apr_frame[*] apr_start[*] apr_stray}]
-set_output_delay {*}$core -max [period_share 53.2 $core_period] $status
-set_output_delay {*}$core -min 0 $status
+set decision [get_ports {half_ok[*] apr_full[*]}]
+set_output_delay {*}$core -max [period_share 60.0 $core_period] $decision
+set_output_delay {*}$core -min 0 $decision
+set frame_status [get_ports {apr_frame[*] apr_start[*] apr_stray}]
+set_output_delay {*}$core -max [period_share 70.0 $core_period] $frame_status
+set_output_delay {*}$core -min 0 $frame_status
 
 # Decoder ports go straight to the slice's east edge and take its 39.9% share
 # plus 5.3% for the port buffer and wire

@@ -26,14 +26,24 @@ reason = "the physical flow swaps the flops for scan flops and stitches the chai
 # Partition budgets, shares of the core period against the mean clock arrival
 # (specification, Port budgets)
 [[timing.port]]
-name = ["core_rst", "wr_*", "rd_*", "apr_drop*"]
+name = ["core_rst"]
 modes = ["func"]
 input_pct = [0.0, 31.9]
 
 [[timing.port]]
-name = ["half_ok*", "apr_full*", "apr_frame*", "apr_start*", "apr_stray"]
+name = ["wr_*", "rd_*", "apr_drop*"]
 modes = ["func"]
-output_pct = [0.0, 53.2]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["half_ok*", "apr_full*"]
+modes = ["func"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["apr_frame*", "apr_start*", "apr_stray"]
+modes = ["func"]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["dec_*"]

@@ -40,7 +40,7 @@ reason = "four-phase request and acknowledge flags, each into a two-flop dmp_syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.cfg_data", "u_status_cdc.held_q"]
-reason = "held data, loaded only while request and acknowledge are low and taken under the synchronized request"
+reason = "held data, loaded only while request and acknowledge are low and the loading side is out of reset, and taken under the synchronized request"
 
 # The APB reset is synchronous to pclk and takes the APB budget
 [[timing.port]]

@@ -340,3 +340,24 @@ proc add_block_hold_margin {} {
     }
   }
 }
+
+# Hold the top's part of the paths at a partition's pins to the share of the
+# period that the partition leaves it. The maximum delay breaks each path at
+# the pin, so the top's repair sees its own part alone; sign-off times the
+# whole paths and never reads this.
+proc add_partition_budgets {} {
+  if {![info exists ::partition_budgets]} {
+    return
+  }
+  foreach {direction inst patterns share} $::partition_budgets {
+    set pins {}
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins $inst/$pattern]
+    }
+    if {[llength $pins] == 0} {
+      error "partition budget: no pin of $inst matches $patterns"
+    }
+    set limit [expr {$share * $::env(CORE_PERIOD_PS) / 100.0}]
+    set_max_delay -ignore_clock_latency $limit -$direction $pins
+  }
+}

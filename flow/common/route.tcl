@@ -16,6 +16,7 @@ proc reread_constraints {} {
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
   add_block_hold_margin
+  add_partition_budgets
 }
 
 proc timing_met {} {
@@ -91,6 +92,7 @@ proc repair_routed {} {
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
   add_block_hold_margin
+  add_partition_budgets
 
   # Repair timing after slew and load, whose buffers can take a path's last
   # picoseconds, and hold wherever it has less than its margin in hand

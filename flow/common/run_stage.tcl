@@ -22,6 +22,7 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 add_block_hold_margin
+add_partition_budgets
 source $platform_dir/setRC.tcl
 if {[info exists extra_layer_rc]} {
   foreach {layer resistance} $extra_layer_rc {

@@ -347,6 +347,7 @@ proc build_clock_tree {macro_masters macro_clock_pins} {
   read_sdc $::env(PNR_SDC)
   set_propagated_clock [all_clocks]
   add_block_hold_margin
+  add_partition_budgets
   if {[info exists ::block_clock_balance]} {
     balance_block_clocks {*}$::block_clock_balance
     detailed_placement
