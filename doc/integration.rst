@@ -86,7 +86,8 @@ reset and fields.
        Write 0 to count failing halves without erasing them. Set
        ``INVERT`` in bit 1, then ``COMMIT``, to make the first frame of that
        set fail in every word and half, a self-test of the check. Bit 1
-       reads 1 until the core has taken the set.
+       reads 1 until the core has taken the set. Writing 0 withdraws a
+       request that no transfer has carried yet.
    * - 0x018
      - ``STATUS2``
      - RO

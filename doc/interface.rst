@@ -235,7 +235,8 @@ The decoder returns one a priori frame of 64 beats for each first-pass frame,
 beat ``r`` laid out as the extrinsic beat ``r`` of that frame. The first beat
 carries ``dec_apr_sof`` and the frame number on ``dec_apr_frame``. The slice
 holds up to two a priori frames. ``dec_apr_ready`` is high while a frame is
-being received or a de-interleaver half is free.
+being received or a de-interleaver half is free. ``dec_apr_ready`` follows
+its rule from the sixth ``clk`` edge after ``rst_n`` rises.
 
 An a priori LLR may take any 5-bit value. From release 1.2 the slice reads a
 value of -16 as -15, in the metrics and in the extrinsic LLRs alike, so the
@@ -261,6 +262,13 @@ The decoder must keep to three rules, which the slice cannot check.
    period seven after its first pass ends. A frame that comes eight or more
    periods late meets a newer frame of the same number and is taken for it.
 
+A frame is complete once its last beat has transferred. The pick at the 64th
+equalizer handshake of a first-pass slot takes every frame whose last beat
+transferred at an earlier ``clk`` edge. A frame whose last beat transfers at
+the edge of that handshake itself waits for the next period's pick, so the
+deadline of rule 3 is the edge before the 64th handshake of the seventh
+period's first-pass slot.
+
 Feedthrough
 ~~~~~~~~~~~
 
@@ -271,7 +279,8 @@ APB registers
 -------------
 
 The register file is an APB3 slave with no wait states in the ``pclk`` domain.
-Addresses are byte addresses of 32-bit registers. A read of an unmapped address
+Addresses are byte addresses of 32-bit registers. An address with bit 1 or
+bit 0 set is unmapped. A read of an unmapped address
 returns 0 with ``apb_pslverr`` high. A write to an unmapped or read-only
 address changes nothing and returns ``apb_pslverr`` high. ``apb_prdata`` is 0
 outside a read access phase.
@@ -317,7 +326,8 @@ outside a read access phase.
      - 0x1
      - bit 0 ``ERASE`` (1 erase a failing half, 0 count it only and demap it
        as read); bit 1 ``INVERT`` (write 1 to request one frame with inverted
-       parity, reads 1 until the core has taken the set that carries it)
+       parity, reads 1 until the core has taken the set that carries it).
+       Writing 0 withdraws a request that no transfer has carried yet.
    * - 0x018
      - ``STATUS2``
      - RO
@@ -338,12 +348,14 @@ specification). ``INVERT`` goes only with the transfer of the next commit. The
 core writes the first frame that starts with that set with both parity bits of
 every word inverted, so that all 64 words of that frame fail in both halves on
 its feedback read, and then drops the request. ``INVERT`` reads 0 again once
-the core has taken the set, which is also when ``BUSY`` falls. Bits 31:2 of
-``STORE_CTRL`` read 0 and ignore writes.
+the core has taken the set, up to three ``pclk`` cycles before ``BUSY`` falls.
+A 1 written after that transfer was launched is a request of its own and stays
+for the next commit. Bits 31:2 of ``STORE_CTRL`` read 0 and ignore writes.
 
 The status registers are a snapshot of the core's counters, renewed
-continuously across the status handshake and a few cycles old when read. The
-counters reset with the core.
+continuously across the status handshake and at most 14 ``pclk`` cycles old
+when read. The counters reset with the core. While ``rst_n`` is low the status
+registers keep the last snapshot from before the reset.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +403,9 @@ Where requests meet
    * - A priori frame arrives for a frame whose feedback slot has started
        with an earlier copy
      - Not possible under rule 3. A second frame with the same number is used
-       only if its stored frame still waits.
+       only if its stored frame still waits. A copy that is not used is
+       discarded and counted in ``DISCARDED`` once it is complete and that pass
+       has ended.
    * - A priori frame written while the other de-interleaver half is read by
        a feedback slot
      - Free. Halves are separate.

@@ -259,7 +259,8 @@ Feedback slot
 
 At the 64th handshake of a first-pass slot the sequencer picks the oldest
 a priori frame that is complete in the de-interleaver and still belongs to a
-stored frame. The feedback slot then issues 64 consecutive beats, ``t`` = 0 to
+stored frame. A frame is complete once its last beat has transferred at an
+earlier ``clk`` edge than the 64th handshake's. The feedback slot then issues 64 consecutive beats, ``t`` = 0 to
 63, reading word ``t`` of the frame's store slot in every lane and the matching
 a priori groups from the de-interleaver. If no a priori frame is complete, the
 feedback slot stays idle for 64 cycles. If one is complete but the output
@@ -272,7 +273,8 @@ feedback pass, the old frame is counted as missed (``MISSED``). An a priori
 frame belongs to the stored frame that waited under its number when its first
 beat was accepted. If that frame has since been overwritten, or no frame waits
 under its number, the a priori frame is discarded when complete and counted
-(``DISCARDED``).
+(``DISCARDED``). A stored frame waits until the last beat of its feedback pass
+has issued.
 
 Interleaving
 ~~~~~~~~~~~~
@@ -479,18 +481,32 @@ minimum delay is 0, and each share is rounded up to 0.1 ps.
      - 376.6 ps
      - the slice's decoder share and 5.3%, since the exchange lies against the
        east edge
-   * - exchange inputs from the top (``core_rst``, ``wr_*``, ``rd_*``,
-       ``apr_drop``)
+   * - exchange ``core_rst``
      - 31.9%
      - 300.2 ps
      - 265.8 ps
-     - the top's registers lie beside the exchange, so their clock to output
-       and a short wire take under a third of the cycle
-   * - exchange outputs to the top (``half_ok``, ``apr_*``)
-     - 53.2%
-     - 500.7 ps
-     - 443.2 ps
-     - the same short wire, and the top's logic behind it
+     - the top's reset register lies beside the exchange, so its clock to
+       output and a short wire take under a third of the cycle
+   * - exchange inputs from the sequencer (``wr_*``, ``rd_*``,
+       ``apr_drop``)
+     - 50.0%
+     - 470.5 ps
+     - 416.5 ps
+     - the sequencer's clock to output (62 ps) and up to 226 um of wire across
+       the east lane column at the lane buses' 1.2 ps/um (271 ps), 40.0% at
+       833 ps, rounded up to a tenth of the period
+   * - exchange ``half_ok`` and ``apr_full``
+     - 60.0%
+     - 564.6 ps
+     - 499.8 ps
+     - up to 226 um of the same wire, four gates of the pick (120 ps) and
+       setup (31 ps), 50.7% at 833 ps, rounded up the same way
+   * - exchange ``apr_frame``, ``apr_start`` and ``apr_stray``
+     - 70.0%
+     - 658.7 ps
+     - 583.1 ps
+     - up to 242 um of wire (290 ps), the look-up of the frame's store slot
+       (210 ps) and setup, 63.8% at 833 ps, rounded up the same way
    * - partition ``scan_*`` in ``func``
      - 55.8%
      - 525.1 ps
@@ -507,6 +523,12 @@ minimum delay is 0, and each share is rounded up to 0.1 ps.
      - 4 ns
      - 4 ns
      - the specification's scan budget at 10 ns
+
+The slice's flow holds the sequencer's part of the paths at the exchange's
+control and status pins to what the exchange's shares leave it, by a maximum
+delay from or to those pins that sign-off does not read. The project check
+``check-partition-budgets`` times the whole paths at both grades and compares
+each pin's slack in the slice with its slack in the exchange alone.
 
 The two clocks cross only through the configuration and status handshakes,
 which are bounded by one core period with ``set_max_delay
@@ -778,9 +800,9 @@ Crossings
 Configuration crosses from ``pclk`` to ``clk`` as held data under a
 four-phase request and acknowledge handshake, and status crosses back the same
 way. The held data registers have no reset and are loaded only while both the
-request and the acknowledge are low, so a reset on either side never changes
-data that the other side may still take. The synchronizer flops have no reset.
-Every other signal stays in one domain. The core raises its own configuration
+request and the acknowledge are low and the loading side is out of reset, so a
+reset on either side never changes data that the other side may still take.
+The synchronizer flops have no reset. Every other signal stays in one domain. The core raises its own configuration
 request after a core reset, and the register file answers it with a transfer
 of the current values.
 
