@@ -58,12 +58,12 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=core_reset +seed=3",
+      "+test=core_reset,status_reset +seed=3",
       "+test=apb_reset +seed=4",
       "+test=reset_sweep +seed=5",
       "+test=prior_change +seed=6",
-      "+test=eq_errors,store_parity +seed=7",
-      "+test=apr_errors +seed=8",
+      "+test=eq_errors,store_parity,invert_held +seed=7",
+      "+test=apr_errors,apr_deadline +seed=8",
       "+test=registers +seed=9",
       "+test=coupled +seed=10",
       "+test=counters +seed=11",
