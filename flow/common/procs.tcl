@@ -341,14 +341,34 @@ proc add_block_hold_margin {} {
   }
 }
 
+# Mean clock arrival at a hardened partition's registers from its clock pin,
+# from the partition's abstract at SS
+proc block_clock_internal {level clock} {
+  set internal ""
+  set channel [open [file rootname [block_view $level ss]]_clock.txt]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq $clock} {
+      set internal [lindex $line 3]
+    }
+  }
+  close $channel
+  if {$internal eq ""} {
+    error "the clock file of $level has no line for $clock"
+  }
+  return $internal
+}
+
 # Hold the top's part of the paths at a partition's pins to the share of the
-# period that the partition leaves it. The maximum delay breaks each path at
-# the pin, so the top's repair sees its own part alone; sign-off times the
-# whole paths and never reads this.
+# period that the partition's constraints leave it. The maximum delay breaks
+# each path at the pin, so the top's repair sees its own part alone; sign-off
+# times the whole paths and never reads this. Behind the tree the limit counts
+# from the mean clock arrival at the partition's registers, as the
+# partition's budgets do, and keeps the clock uncertainty as margin.
 proc add_partition_budgets {} {
   if {![info exists ::partition_budgets]} {
     return
   }
+  set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
   foreach {direction inst patterns share} $::partition_budgets {
     set pins {}
     foreach pattern $patterns {
@@ -358,6 +378,17 @@ proc add_partition_budgets {} {
       error "partition budget: no pin of $inst matches $patterns"
     }
     set limit [expr {$share * $::env(CORE_PERIOD_PS) / 100.0}]
-    set_max_delay -ignore_clock_latency $limit -$direction $pins
+    if {!$tree} {
+      set_max_delay -ignore_clock_latency $limit -$direction $pins
+      continue
+    }
+    set master [[[ord::get_db_block] findInst $inst] getMaster]
+    set internal [block_clock_internal [string range [$master getName] [string length dmp_] end] clk]
+    if {$direction eq "from"} {
+      set arrival [get_property [get_pins $inst/clk] arrival_max_rise]
+      set_max_delay [expr {$limit - $arrival - $internal}] -from $pins
+    } else {
+      set_max_delay [expr {$limit + $internal}] -to $pins
+    }
   }
 }

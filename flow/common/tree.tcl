@@ -277,17 +277,7 @@ proc balance_block_clocks {clock buffers tolerance max_buffers} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set level [string range $master [string length dmp_] end]
-    set internal ""
-    set channel [open [file rootname [block_view $level ss]]_clock.txt]
-    foreach line [split [read $channel] \n] {
-      if {[lindex $line 0] eq $clock} {
-        set internal [lindex $line 3]
-      }
-    }
-    close $channel
-    if {$internal eq ""} {
-      error "tree: the clock file of $level has no line for $clock"
-    }
+    set internal [block_clock_internal $level $clock]
     set pin [get_pins $name/$clock]
     set advanced [advance_block_clock $inst $clock $internal $target $tolerance]
     set pin_box [[$inst findITerm $clock] getBBox]

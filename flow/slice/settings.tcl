@@ -59,16 +59,11 @@ set east_registers {ft_stage2_q*}
 
 # The top's part of the paths at the exchange's control and status pins, in
 # percent of the core period: the shares that the exchange's constraints leave
-# the top (specification, Port budgets), less a margin for the difference
-# between the clock at the sequencer's registers and the exchange's mean
-# arrival, which this maximum delay leaves out. The sequencer's registers are
-# clocked up to about 50 ps after the exchange's, which lengthens the top's
-# part of an input and shortens that of an output, so inputs keep 8% and
-# outputs 3%. make check-partition-budgets times the whole paths.
+# the top (specification, Port budgets)
 set partition_budgets {
-  to   u_exchange {wr_* rd_* apr_drop*}              42.0
-  from u_exchange {half_ok* apr_full*}              57.0
-  from u_exchange {apr_frame* apr_start* apr_stray} 67.0
+  to   u_exchange {wr_* rd_* apr_drop*}              50.0
+  from u_exchange {half_ok* apr_full*}              60.0
+  from u_exchange {apr_frame* apr_start* apr_stray} 70.0
 }
 
 # Routing and pins
