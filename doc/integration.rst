@@ -100,6 +100,27 @@ its feedback pass has been read. To see a field move again after it has
 reached 255, reset the core. A frame that is overwritten before its feedback
 pass is counted in ``MISSED`` and never in ``STATUS2``.
 
+Repairs (release 3.1)
+---------------------
+
+Release 3.1 keeps release 3.0's pins, registers and lane layout, and
+changes three outcomes of the top (interface, Decoder a priori input and APB
+registers):
+
+- The pick at the 64th equalizer handshake of a first-pass slot takes every
+  a priori frame whose last beat transferred at an earlier ``clk`` edge.
+  Release 3.0 took only frames completed two or more edges before it, and a
+  frame completed one edge before in the last period before its deadline was
+  lost.
+- ``INVERT`` written again after a transfer that carries it has been
+  launched stays set, and the next commit's transfer carries it.
+- While ``rst_n`` is low the status registers keep the last snapshot from
+  before the reset.
+
+The exchange's constraints give the sequencer's control and status signals
+new budgets (specification, Port budgets), so the exchange's hand-off
+constraints differ from release 3.0's in those lines.
+
 Hand-off views
 --------------
 
@@ -117,7 +138,7 @@ below, and the partitions' files are the same in both revisions.
      - Content
    * - ``dmp_LEVEL.gds``
      - layout with the kit's cells. The slice's GDS is merged with the
-       partitions' layouts. ``fakeram7_256x32`` and ``fakeregfile_128x64``
+       partitions' layouts. ``fakeram7_256x34`` and ``fakeregfile_128x64``
        have no layout in the kit and stay black boxes.
    * - ``LEVEL.lef``
      - abstract with signal pins, obstructions and supply pins
@@ -729,7 +750,7 @@ Timing views and corners
 
 Sign-off times both modes at all three corners, with 5% OCV derates early and
 late on cells and nets. Setup closes at SS and hold at FF. The SRAM
-(``fakeram7_256x32``) and the register file (``fakeregfile_128x64``) have
+(``fakeram7_256x34``) and the register file (``fakeregfile_128x64``) have
 typical views only, at 0.7 V and 25 C, so at SS and FF the partitions are
 timed with the macros' typical arcs. The lane's and the exchange's
 constraints derate those instances by 10% each way, and the budgets allow

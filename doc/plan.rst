@@ -547,8 +547,8 @@ Each level is signed off twice on the same built files: by ``lane``,
 ``exchange`` and ``slice`` (revisions ``base`` and ``reduced``) at 941 ps
 against the specification's limits, and by ``lane-1200``, ``exchange-1200``
 and ``slice-1200`` at 833 ps against the grade's limits. The grade's limits
-take the macro power at 941/833 times the specification's (4.52 mW a
-``fakeram7_256x32``, 6.78 mW a ``fakeregfile_128x64``), and ``slice-1200``
+take the macro power at 941/833 times the specification's (4.81 mW a
+``fakeram7_256x34``, 6.78 mW a ``fakeregfile_128x64``), and ``slice-1200``
 reads its partitions' levels and power from their 1200 runs. Both run the
 bench at their own period.
 
@@ -942,8 +942,8 @@ VSS bump 20 um from a VDD bump would land on a VDD strap. The VSS bumps lie
 30 um east of the VDD bumps instead (VDD at x = 13.08 + 40k um, VSS at
 x = 43.08 + 40k um). Each bump is modeled as points on the M9 straps under a
 16 um pad. The 3% static IR budget is split as 2.5%
-for the top and 0.5% inside each partition, with 4 mW for each
-``fakeram7_256x32`` and 6 mW for each ``fakeregfile_128x64``. The eight banks
+for the top and 0.5% inside each partition, with 4.25 mW for each
+``fakeram7_256x34`` and 6 mW for each ``fakeregfile_128x64``. The eight banks
 alone draw 48 mW in the exchange, so the top's straps are denser over it.
 Sign-off adds these figures to the power that the macros' Liberty views give
 at the workload, so every level's drop is judged at 11.9 mW a bank and 7.0 mW

@@ -90,3 +90,6 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 027,lane,release sign-off FAIL on power ir and record only (fresh clone; lane-1200; lane-1200-store 19.391 mW),0615f6a,+45.1,0,+8.5,,0,51.6,9375,027-release-3.0.rst
 027,exchange,release sign-off PASS (fresh clone; exchange-1200; 95.267 mW),0615f6a,+50.5,0,+6.1,,0,45.3,17777,027-release-3.0.rst
 027,slice,release checks PASS 25 of 25; slice sign-off runs not ended (fresh clone; slice-1200-store-base 192.389 mW),0615f6a,,,,,,,,027-release-3.0.rst
+028,exchange,finish at the new shares (flow's figures),c054196,0.0,0,+4.0,,,45.5,21035,028-release-3.0-repairs.rst
+028,slice,finish base with the flow's partition budgets (flow's figures),c054196,0.0,0,+9.5,,,69.2,20548,028-release-3.0-repairs.rst
+028,slice,finish reduced with the flow's partition budgets (flow's figures),c054196,0.0,0,+12.1,,,75.5,20114,028-release-3.0-repairs.rst
