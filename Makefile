@@ -168,11 +168,13 @@ $(foreach level,$(LEVELS),$(eval $(call early_grade_rules,$(level))))
 validate:
 	@for config in $(addprefix signoff/,$(addsuffix .toml,$(SIGNOFF_CONFIGS))); do signoff validate $$config; done
 
-# Sign-off runs. A release run applies the release bars (make signoff RELEASE=1).
+# Sign-off runs. A release run applies the release bars (make signoff RELEASE=1),
+# and RECORD=1 writes each run's main figures into runs/signoff.csv.
 # Each level has one layout and two configurations: LEVEL at the 1.0625 GHz
 # grade (941 ps) and LEVEL-1200 at the 1.2 GHz grade (833 ps).
 RELEASE ?=
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+RECORD ?=
+SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix -1200,$(LEVELS))
 signoff_level = $(patsubst %-1200,%,$(1))
@@ -222,7 +224,7 @@ define side_by_side
 	[ $$failed -eq 0 ] || [ "$(2)" = "go on" ]
 endef
 
-SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE)
+SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE) RECORD=$(RECORD)
 
 # A sign-off step that fails does not stop the later ones, so that a release
 # run gives every configuration's verdict; the target fails at the end.
@@ -357,7 +359,7 @@ doc-pictures: $(call pnr_dir,lane)/finish.odb $(call pnr_dir,exchange)/finish.od
 # PLACED_NETLIST_lane and floorplan-check.
 CI_STEPS := ci-function ci-grade-1200 check-designs check-designs-bad place-lane check-macro-gates-bad ci-equiv-lane early-lane early-exchange early-slice early-lane-1200 early-exchange-1200 early-slice-1200 floorplan-check \
   check-vt check-vt-bad check-scan-lane check-scan-bad check-reset check-reset-bad check-reset-unqualified-bad sim-frames-wrap check-latency check-latency-bad \
-  check-layout-bad check-flat-timing-bad check-clock-skew-bad
+  check-layout-bad check-flat-timing-bad check-clock-skew-bad check-partition-budgets-bad sim
 
 ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
