@@ -265,9 +265,10 @@ The decoder must keep to three rules, which the slice cannot check.
 A frame is complete once its last beat has transferred. The pick at the 64th
 equalizer handshake of a first-pass slot takes every frame whose last beat
 transferred at an earlier ``clk`` edge. A frame whose last beat transfers at
-the edge of that handshake itself waits for the next period's pick, so the
-deadline of rule 3 is the edge before the 64th handshake of the seventh
-period's first-pass slot.
+the edge of that handshake itself waits for the next period's pick. Under
+rule 3 the last beat must therefore transfer no later than the edge before
+the 64th handshake of the first-pass slot in the period seven after the
+frame's first pass.
 
 Feedthrough
 ~~~~~~~~~~~
