@@ -168,8 +168,10 @@ $(foreach level,$(LEVELS),$(eval $(call early_grade_rules,$(level))))
 validate:
 	@for config in $(addprefix signoff/,$(addsuffix .toml,$(SIGNOFF_CONFIGS))); do signoff validate $$config; done
 
-# Sign-off runs. A release run applies the release bars (make signoff RELEASE=1),
-# and RECORD=1 writes each run's main figures into runs/signoff.csv.
+# Sign-off runs. A release run applies the release bars (make signoff RELEASE=1).
+# RECORD=1 writes each run's main figures into runs/signoff.csv, the
+# partitions' before the slices'; sign-off refuses it in a release run, whose
+# record check compares with the file.
 # Each level has one layout and two configurations: LEVEL at the 1.0625 GHz
 # grade (941 ps) and LEVEL-1200 at the 1.2 GHz grade (833 ps).
 RELEASE ?=

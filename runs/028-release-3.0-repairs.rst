@@ -188,6 +188,24 @@ goal and record items and of the slices' levels and record items, and the
 four stand-in configurations with their steps, are taken out, so the whole
 runs judge those items again.
 
+Sign-off runs
+-------------
+
+No whole sign-off run of the new layouts ended in this session. A release
+run cannot record its figures: a fresh clone of 0f6aa61 with ``make signoff
+RELEASE=1 RECORD=1`` stopped at once with "CI and releases compare figures
+with the record; write it in a run of your own". So the figures must first
+be recorded on the working tree (``make signoff RECORD=1``, which runs the
+partitions before the slices, since a slice counts a partition's power only
+from a passing run of the partition's own), and the release run follows
+from the commit that holds them. The partitions' whole runs with
+``--record`` on the working tree had passed 7 to 11 of their checks, with no
+failure, after about an hour, most of it in the compilation of the
+testbench and the gate-level simulations, when the session closed. Runs of
+the slices' own checks beside them (all but levels, which needs the
+partitions' runs) had passed 5 to 8 checks with no failure when they were
+stopped to leave the machine to the partitions.
+
 What was not done
 -----------------
 

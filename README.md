@@ -30,7 +30,7 @@ in [doc/integration.rst](doc/integration.rst).
 | 1.2 | 40ab731 | 1.1 with an a priori LLR of -16 read as -15, as a metal-only ECO of the lane | runs "Release 1.2" |
 | 2.0 | d174e0b | one layout per level built at 833 ps and signed off at 941 and 833 ps, with the -16 rule in the RTL | runs "Release 2.0" |
 | 2.1 | 74c2098 | 2.0 with a clock gate in front of every macro clock pin, the 1.2 GHz grade within 2.0's power at 1.0625 GHz | runs "Release 2.1" |
-| 3.0 | 0615f6a | the store parity derivative: 256x34 SRAMs in every lane, erasure of a failing half-word and its counts over APB | runs "Release 3.0" |
+| 3.0 | 0615f6a | the store parity derivative: 256x34 SRAMs in every lane, erasure of a failing half-word and its counts over APB; not signed off, since its slice runs and hand-off did not end | runs "Release 3.0" |
 
 Each release is rebuilt and signed off from its own commit, with the locked
 limits that the commit carries: `git checkout COMMIT`, then
@@ -40,52 +40,53 @@ lock, whose files it does not hold. Release 2.1, the last one with the
 74c2098, beside the locked limits of release 2.1: its own
 `signoff/*.limits.toml` are copies of them.
 
-## Release 3.0
+## Main line: release 3.0 with its repairs
 
-Release 3.0 is the store parity derivative. Each lane stores its samples in
-two of the kit's `fakeram7_256x34` SRAMs, every word with the even parity of
-each half, and a half that fails on a feedback read is erased, so that the
-decoder gets no information from it instead of a confident wrong LLR
-(specification, Store parity and erasure). Against release 2.1:
+The main line is release 3.0, the store parity derivative, with three
+repairs of the top's RTL and new budgets between the exchange and the
+sequencer, in one new layout of the slice (runs record "Release 3.0
+repairs"). Each lane stores its samples in two of the kit's
+`fakeram7_256x34` SRAMs, every word with the even parity of each half, and a
+half that fails on a feedback read is erased and counted (specification,
+Store parity and erasure). Against release 3.0:
 
-- `STORE_CTRL` (0x014) carries `ERASE` with each table set and requests a
-  self-test frame with inverted parity (`INVERT`), and `STATUS2` (0x018)
-  counts the failing halves of each lane (interface, APB registers). No pin
-  of the slice changes, and the latency stays 13 cycles.
-- The lane is 77.328 um wide (4,676.8 um2, 51.6%), and its floorplan reads
-  each SRAM's width from its master. The slice keeps its die, its pins and
-  the exchange's place, and its vertical channels narrow from 9.9 to 6.9 um.
-- The exchange's netlist and GDS are release 2.1's, byte for byte.
-- The slice's hold repair on global routes pads only failing ends, which
-  removed the cluster of feedthrough buffers behind release 2.1's worst IR
-  drop, and its repair on extracted wires upsizes the driver of any pin
-  still over its slew limit (runs records "Three figures of release 2.1
-  traced" and "Store parity derivative").
+- The pick at the 64th equalizer handshake takes every a priori frame whose
+  last beat transferred at an earlier `clk` edge. Release 3.0 lost a frame
+  completed one edge before the pick in the last period before its deadline.
+- `INVERT` written again after a transfer that carries it has been launched
+  stays set for the next commit, and the status registers keep the snapshot
+  from before a core reset while `rst_n` is low.
+- The exchange's inputs from the sequencer have 50% of the period, and its
+  status outputs 60% (`half_ok`, `apr_full`) and 70% (`apr_frame`,
+  `apr_start`, `apr_stray`), from the 122 to 242 um of wire and the
+  sequencer's logic that the floorplan gives the top. The slice's flow holds
+  the top to what they leave it, and `make check-partition-budgets` times
+  the whole paths.
+- The lanes' locked limits give a macro power for `fakeram7_256x34` alone,
+  so sign-off judges the lanes' power and IR again, and release 3.0's
+  stand-in configurations are gone. [signoff/pending](signoff/pending) is
+  empty.
+- Release 1.2's metal-only ECO files stand in `eco/release-1.2`, outside the
+  build and CI. They run at commit 40ab731.
 
-A fresh clone of 0615f6a ran `make signoff RELEASE=1` with the lock of
-release 3.0 beside it (runs record "Release 3.0"). The exchange ended
-SIGNOFF PASS with the release bars at both grades. The lanes' runs passed
-every check but the power, IR, record and (at 833 ps) power goal items,
-which the locked limits stop, and the stand-ins passed their power, IR and
-goal checks. `make checks` passed 25 of 25, with the reduced revision's
-checks, flat timing, clock skew and latency at both grades, and the GDS of
-every level equalled the working tree's. The four slice runs had not ended
-when the session closed, about 65 minutes into them, after every one of their
-checks that had finished had passed; so the release's slice verdicts and
-its hand-off are not on record. The slice figures below are the working
-tree's sign-off runs of the same layouts (without the function checks) and
-the release clone's checks and stand-ins.
+No pin of the slice changes, the lane's layout is release 3.0's byte for
+byte, and the latency stays 13 cycles.
 
-The locked limits of `lane` and `lane-1200` give a macro power for release
-2.1's `fakeram7_256x32` beside the `fakeram7_256x34`, and sign-off's power
-check stops on a macro power for a macro that the layout does not hold. So
-the lanes' power and IR items, the power goal of `lane-1200` and what the
-slices take from them stay open in [signoff/pending](signoff/pending), with
-a `tool:` reason, and the configurations `lane-store`, `lane-1200-store`,
-`slice-store` and `slice-1200-store` stand in for them. Those are sign-off's
-own power, IR and goal checks on the same layouts, with the locked limits
-less that one entry, and with every partition's power given to the slice.
-`make signoff` runs them beside the whole runs.
+The main line's release run (`make signoff RELEASE=1` from a fresh clone) has
+not been made yet. A release run records nothing, and its record check holds
+every run's main figures to [runs/signoff.csv](runs/signoff.csv), so the new
+layouts' figures must first be recorded on the working tree: the partitions by
+whole runs with `--record`, then each slice configuration, once those runs
+have passed, since a slice counts a partition's power only from a passing run
+of the partition's own, and `make signoff RECORD=1` on the working tree runs
+them in that order. Whole runs of the four partition configurations were
+started on the working tree and had not ended when the session closed, most of
+their time going to the compilation of the testbench and the gate-level
+simulations. The slices' records and the release run are next, and until then
+the main line is not signed off. The figures below come from the physical flow
+and the project's own checks on the layouts of c054196 at 833 ps, the slice's
+setup figure with the exchange's budgets in the flow's view (runs record
+"Release 3.0 repairs"), which the later commits do not change.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -94,100 +95,68 @@ IR drop rest on the macros' typical views and on the locked macro power.
 Where two figures are given for the slice, the first is the base revision's
 and the second the reduced one's.
 
-| Target | Specification | 1.0625 GHz grade, 941 ps: runs `lane`, `exchange`, `slice-base`, `slice-reduced` | 1.2 GHz grade, 833 ps: runs `lane-1200`, `exchange-1200`, `slice-1200-base`, `slice-1200-reduced` | Check |
-|---|---|---|---|---|
-| Power at the workload | at 833 ps at most 20.4 / 105.4 / 204.1 mW (lane / exchange / slice), release 2.0's at 941 ps | lane 17.3 mW (stand-in), exchange 85.0 mW, slice 171.6 / 171.7 mW (stand-in) (est.) | lane 19.4 mW (stand-in), exchange 95.3 mW, slice 192.4 / 192.4 mW (stand-in) (est.) | sign-off, power and goals; the lanes' and slices' from `lane-store`, `slice-store` and their 1200 twins (open items) |
-| Setup at SS, func | slack >= 0 | lane +98.0 ps, exchange +75.3 ps, slice +77.1 / +79.8 ps; flat +74.3 / +80.0 ps (est.) | lane +45.1 ps, exchange +50.5 ps, slice +9.2 / +6.8 ps; flat +13.6 / +10.7 ps (est.) | sign-off, slack; `make check-flat-timing` |
-| Hold at FF | slack >= 0 | lane +8.5 ps, exchange +6.1 ps, slice +9.0 / +10.3 ps; flat +6.6 / +6.6 ps (est.) | the same | sign-off, slack; `make check-flat-timing` |
-| Port registers' clock arrivals at SS | within 5% of the period of their mean | 37.5 / 22.8 ps of 47.05 ps | 37.5 / 22.8 ps of 41.65 ps | sign-off, clocks |
-| Clock means across partitions | within 25 ps | 12.2 / 3.7 ps at SS, 13.0 / 6.7 ps at FF | the same | `make check-clock-skew` |
-| Static IR drop | 0.5% each partition, 2.5% top | lane 0.19% (stand-in), exchange 0.28%, slice 1.47% / 1.58% (stand-in) (est.) | lane 0.21% (stand-in), exchange 0.31%, slice 1.66% / 1.78% (stand-in) (est.) | sign-off, ir; stand-ins as for power |
-| Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | 2.00 | sign-off, bench (testbench run `test=workload`) |
-| Latency to an interleaver bank | <= 15 cycles | 13 on every beat | 13 on every beat | `make check-latency` |
-| Store parity | a failing half erased and counted, an even number of flips demapped as read | the bench passes, with flips in every lane and SRAM, the self-test and the counts | the bench passes | sign-off, bench; `make check-reset` |
-| -16 rule | an a priori LLR of -16 is read as -15 | the bench passes; the lane's fault without it fails the bench | the bench passes | sign-off, bench and faults |
-| SLVT share | <= 35% of cells | 3.3% overall; lane 4.9%, exchange 0.1%, top 3.3% (one layout) | the same | `make check-vt` |
-| Die area, lane / exchange / slice | at most 4,700 / 13,550 / 51,600 um2 | 4,676.8 / 13,183.2 / 50,207.5 and 46,148.6 um2 | the same | sign-off, goals |
-| Utilization, lane / exchange | 51.0 to 52% / 45.0 to 46%, spares in | 51.6% / 45.3% | the same | `make check-layout` |
-| Channels between partitions | <= 12 um | 6.9 to 10.2 um | the same | `make check-layout` |
-| Outline and pins | release 1.0's slice outline and every pin in both revisions | 1,785 of 1,785 pins and the die as listed, both revisions | the same | `make check-release-pins` |
-| Lane and exchange GDS in both revisions | identical | identical on all 47 layers | the same | `make check-identity` |
-| DRC beyond a stock block, LVS | none, clean | 0 and clean at the lane and the exchange; the slices' runs had not ended | the same | sign-off, drc and lvs |
-| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | lane 96.6% and 93.1%, 30/30 and 20/20; exchange 100% and 100%, 28/30 and 20/20; the slices' runs had not ended | the same | sign-off, coverage and mutants |
+| Target | Specification | Main line, 1.2 GHz grade (833 ps) | Check |
+|---|---|---|---|
+| Setup at SS, func | slack >= 0 | the flow's extraction: lane +41.8 ps, exchange +12.0 ps, slice +6.3 / +14.3 ps (est.); sign-off not yet run | the flow's final report |
+| Hold at FF | slack >= 0 | the flow's extraction: lane +8.7 ps, exchange +4.0 ps, slice +9.5 / +12.1 ps (est.) | the flow's final report |
+| The top's part at the exchange's pins | within the exchange's 50 / 60 / 70% | 47.6 / 55.7 / 66.2% and 42.9 / 49.4 / 60.2% at 833 ps, less at 941 ps | `make check-partition-budgets` |
+| Function | every bench run passes, with the three repairs' tests | 12 of 12 runs at 833 and 941 ps in the simulator, with the assertions bound into the crossings and the sequencer | `make sim` |
+| A priori deadline | a frame complete one edge before the 64th handshake is picked | `apr_deadline` passes; it fails on release 3.0's RTL | `make sim` |
+| Lane GDS in both revisions | identical, and release 3.0's | `finish.gds` 0b2f5533... in both, equal to release 3.0's | the flow |
 
-| Level | Cells, without taps and fill | Spare clusters |
-|---|---|---|
-| lane (each of four) | 9,375 | 12 |
-| exchange | 17,777 | 24 |
-| top's own, base / reduced | 15,850 / 15,663 | 18 / 18 |
-
-Cells are sign-off's placed cells (the plan gave 21,000 / 22,500 / 10,000).
-The clock checks and flat hold read the same at both periods, since the
-period enters neither.
+The exchange's `finish.gds` is c2cf62fd..., the slice's own 9003bca8... (base)
+and 3250f4a5... (reduced). Release 3.0's sign-off figures, of a different
+slice layout and of the exchange at its old budgets, are in runs record
+"Release 3.0".
 
 ### Closed
 
-- The exchange passes sign-off with the release bars at both grades from a
-  fresh clone of 0615f6a, and its netlist and GDS equal release 2.1's.
-- Every check of the lanes' runs passes but the items listed under Open,
-  which come from the lanes' locked macro power.
-- The stand-ins meet every power and IR target: a lane draws 19.4 mW at
-  833 ps (at most 20.4) and drops 0.21% (of 0.5%), and the slice draws
-  192.4 mW (at most 204.1) and drops 1.66% / 1.78% (of 2.5%).
-- `make checks` passes 25 of 25, and the reduced revision's layout, scan,
-  clock skew and flat timing checks and both floorplan checks pass, with
-  flat timing, clock skew and latency at both grades. The FRAMES wrap at
-  65,536 is simulated (`make sim-frames-wrap`, in CI and the release run).
-- The store parity bench covers flipped bits in every lane and SRAM, at the
-  reset and a workload's tables, the self-test, `ERASE` at 0, counts held
-  at 255, stalls and resets after a failing read, and both resets alone
-  with a pending self-test. Hand-made mutants that keep an erased sample's
-  energy term or hold `store_error` fail it.
-- The hand-off step now carries the stand-ins' reports too. The release
-  clone's hand-off had not been built when the session closed.
+- The three repairs each have a test in the bench that fails on release
+  3.0's RTL and passes now at 833 and 941 ps (`apr_deadline`,
+  `invert_held`, `status_reset`), and `make sim` passes 12 of 12 runs at
+  both periods. An assertion bound into both crossings checks that held data
+  never change while the other side may take them.
+- The exchange's budgets toward the sequencer come from the floorplan's wire
+  and the sequencer's gates, the slice's flow holds the top to them, and
+  `make check-partition-budgets` passes both revisions at both grades.
+- The lanes' pending rows and the stand-in configurations are gone with the
+  corrected locked limits.
+- The interface and the specification state the outcomes that were open or
+  misstated: `INVERT` written 0 or again, its timing against `BUSY`, the age
+  of a status read and its value during a core reset, unaligned addresses,
+  how long a stored frame waits and when an unused a priori copy is
+  counted, and when `dec_apr_ready` follows its rule after a core reset.
 
 ### Open
 
-- The slices' release runs (both revisions, both grades) and the hand-off
-  of release 3.0 did not end within the session and must be run again from
-  a fresh clone; the working tree's slice runs of the same layouts passed
-  every check that they ran but levels and the throughput goal, which
-  needs the bench they left out.
-- The lanes' power and IR items, the power goal of `lane-1200`, the lanes'
-  record items, and the slices' levels and record items stay in
-  [signoff/pending](signoff/pending) with a `tool:` reason. Sign-off's
-  power check stops on the locked limits' macro power for
-  `fakeram7_256x32`, which release 3.0's lane does not hold, and the
-  slices' items follow from the lanes'. Three attempts are in runs record
-  "Release 3.0"; the stand-ins give the figures.
-- A slice's own power figure in sign-off leaves out every partition whose
-  own run has not passed, so the slices' own runs report their power and
-  IR drop without the lanes, and their power goal and IR pass on those
-  figures. The stand-ins give each partition's power to the slice by hand,
-  from the lanes' stand-ins and the exchange's runs, and must be changed
-  with them.
+- The main line is not signed off: the whole sign-off runs of its layouts,
+  their record in `runs/signoff.csv`, and the release run from a fresh
+  clone are still to be made. Until then its timing, power and IR figures
+  are the flow's, and release 3.0's sign-off figures do not hold for the
+  new slice and exchange.
 - Every timing, power and IR figure is an estimate, since the kit's SRAM and
   register file have typical views only.
-- The slice's worst setup paths at 833 ps have +9.2 / +6.8 ps in sign-off (the
-  exchange's output into the sequencer's `eq_ready` register, across the
-  east lane column), and +13.6 / +10.7 ps flat. Hold at FF is the thinnest margin:
-  +8.5 ps in the lane, +6.1 ps in the exchange and +6.6 ps flat.
+- The slice's flow holds the top to the exchange's shares by maximum delays
+  from or to the exchange's control and status pins. From the status pins
+  they cut the hold paths too, so hold there rests on sign-off alone (152.9
+  ps in the flow before the cut). The top's part is measured on the flow's
+  extraction at SS only: 47.6 / 55.7 / 66.2% of the period at 833 ps in the
+  base revision and 42.9 / 49.4 / 60.2% in the reduced one, against shares
+  of 50 / 60 / 70%.
+- The pick's registered membership is checked by an assertion at every edge
+  of the simulator's bench runs (`make sim`, in CI), not by a proof.
+  Sign-off's bench refuses checkers bound into the design, so its runs carry
+  neither that assertion nor the crossings' held-data checks.
+- After a failing last beat and a core reset the bench shows that nothing is
+  counted after the reset, not that the event was counted before it.
+- Hand-made mutants that survive, as in release 3.0: the top's register of
+  the lanes' error pulses without its reset (the pulse is low through any
+  core reset), and a core reset that leaves a taken `INVERT` (the core loads
+  a set before any frame uses it).
 - The lane's read path after the parity check keeps +148.6 ps at 833 ps,
   not the plan's 200 ps (review row D8).
-- Two mutants survive in the exchange's draw, as in release 2.1: a bank
-  write gate's clock inverted, which writes the same word half a cycle
-  later, before any read of it, and the 15-beat start term, which never
-  binds in this read-out. The slices' draws of this release had not ended.
-- The bench does not cover a commit held behind a transfer in flight with
-  `INVERT`, or two commits with `INVERT` before the core takes the first.
-  After a failing last beat and a core reset it shows that nothing is
-  counted after the reset, not that the event was counted before it.
-- Hand-made mutants that survive: the top's register of the lanes' error
-  pulses without its reset (the pulse is low through any core reset), and
-  a core reset that leaves a taken `INVERT` (the core loads a set before
-  any frame uses it).
 - The tree builder's clock buffer count follows the placement (107 in the
-  lane now, 142 in release 2.1, 112 in release 2.0), and what drives its
+  lane, 142 in release 2.1, 112 in release 2.0), and what drives its
   clustering was not traced further (runs record "Three figures of release
   2.1 traced").
 - An extrinsic LLR does not depend on its own a priori LLR, so a -16 shows
@@ -218,7 +187,7 @@ grades by themselves.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the 1200 configurations' lock and design checks and the slice's bench at 833 ps (the three run the same bench), the comparison of their design descriptions with the base ones and its bad input, the lane through placement at 833 ps, the macro gate stop's bad input on the placed lane, equivalence of the placed lane to the RTL, the early sign-off of every level by both grades' configurations, the floorplan check and the project's own Vt, scan, reset and latency checks with their bad inputs, the FRAMES wrap run, and the bad inputs of the layout, flat timing and clock skew checks |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the 1200 configurations' lock and design checks and the slice's bench at 833 ps (the three run the same bench), the comparison of their design descriptions with the base ones and its bad input, the lane through placement at 833 ps, the macro gate stop's bad input on the placed lane, equivalence of the placed lane to the RTL, the early sign-off of every level by both grades' configurations, the floorplan check and the project's own Vt, scan, reset and latency checks with their bad inputs, the FRAMES wrap run, the bad inputs of the layout, flat timing, clock skew and partition budget checks, and the simulator's bench runs with the assertions bound into the crossings and the sequencer |
 | `make synth-LEVEL` | synthesis of `lane`, `exchange` or `slice` |
 | `make place`, `make finish`, `make gds` | floorplan, power grid, scan and placement; clock tree, routing and repair; GDS, for every level |
 | `make checks` | the project's own checks, each with its bad input |
@@ -226,7 +195,7 @@ grades by themselves.
 | `make sim-frames-wrap` | the testbench's run of 65,536 first-pass frames, in which FRAMES wraps to 0 |
 | `make early` | the early sign-off of every level |
 | `make` | the hand-off of both revisions in `build/handoff/base` and `build/handoff/reduced`: each level's GDS, LEF and SPEF, Liberty and clock arrivals by corner, netlist and SDC by mode, and the sign-off reports, with a `SHA256SUMS` file; a sign-off runs only where no run of its current files exists |
-| `make signoff` | every level rebuilt to GDS with its views and signed off by all eight configurations, the project's checks at both grades and the slice's floorplan checks, then the hand-off, with independent steps side by side; `RELEASE=1` applies the release bars, and each step's log and time is in `build/logs` |
+| `make signoff` | every level rebuilt to GDS with its views and signed off by all eight configurations, the project's checks at both grades and the slice's floorplan checks, then the hand-off, with independent steps side by side; `RELEASE=1` applies the release bars, `RECORD=1` (not with `RELEASE=1`) records each run's main figures in `runs/signoff.csv`, and each step's log and time is in `build/logs` |
 | `make power` | each level's power by group on the bench's sustained run at both grades, with the flow's own power analysis, in `build/power` (`make power-LEVEL` for one level at `CORE_PERIOD_PS`) |
 | `make macro-pins-LEVEL` | clock arrival, setup and hold at every macro pin of the lane or the exchange and at its macro gates' enables, at SS and FF |
 | `make register-activity` | the share of clock edges at which each register of lane XI, the exchange and the top changes on the sustained run, with the duty of its load condition |
