@@ -201,7 +201,8 @@ from a passing run of the partition's own), and the release run follows
 from the commit that holds them. The partitions' whole runs with
 ``--record`` on the working tree had passed 7 to 11 of their checks, with no
 failure, after about an hour, most of it in the compilation of the
-testbench and the gate-level simulations, when the session closed. Runs of
+testbench and the gate-level simulations, when they were stopped to leave
+the machine to a run of the CI command on a clean clone. Runs of
 the slices' own checks beside them (all but levels, which needs the
 partitions' runs) had passed 5 to 8 checks with no failure when they were
 stopped to leave the machine to the partitions.

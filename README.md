@@ -79,14 +79,14 @@ layouts' figures must first be recorded on the working tree: the partitions by
 whole runs with `--record`, then each slice configuration, once those runs
 have passed, since a slice counts a partition's power only from a passing run
 of the partition's own, and `make signoff RECORD=1` on the working tree runs
-them in that order. Whole runs of the four partition configurations were
-started on the working tree and had not ended when the session closed, most of
-their time going to the compilation of the testbench and the gate-level
-simulations. The slices' records and the release run are next, and until then
-the main line is not signed off. The figures below come from the physical flow
-and the project's own checks on the layouts of c054196 at 833 ps, the slice's
-setup figure with the exchange's budgets in the flow's view (runs record
-"Release 3.0 repairs"), which the later commits do not change.
+them in that order. Whole runs of the four partition configurations on the
+working tree had passed 7 to 11 checks each, with no failure, after an hour,
+most of it spent compiling the testbench and the gate-level simulations, and
+were stopped there. The slices' records and the release run are next, and
+until then the main line is not signed off. The figures below come from the
+physical flow and the project's own checks on the layouts of c054196 at 833
+ps, the slice's setup figure with the exchange's budgets in the flow's view
+(runs record "Release 3.0 repairs"), which the later commits do not change.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
