@@ -367,12 +367,13 @@ ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants
 
 # The 1.2 GHz grade's configurations write folders of their own, so that they
-# never empty a whole run's. All three run the same bench at 833 ps, so CI
-# runs it once, in the slice's configuration, and the others' lock and design.
+# never empty a whole run's. CI runs their lock and design checks; the bench
+# at 833 ps runs in CI's make sim, since sign-off's compilation of the bench
+# takes over half an hour on each configuration.
 ci-grade-1200:
 	signoff run signoff/lane-1200.toml --only lock,design --out $(BUILD)/signoff-ci/lane-1200
 	signoff run signoff/exchange-1200.toml --only lock,design --out $(BUILD)/signoff-ci/exchange-1200
-	signoff run signoff/slice-1200.toml --only lock,design,bench --out $(BUILD)/signoff-ci/slice-1200-base
+	signoff run signoff/slice-1200.toml --only lock,design --out $(BUILD)/signoff-ci/slice-1200-base
 
 ci-equiv-lane:
 	@test -n "$(PLACED_NETLIST_lane)" || { echo "ci: the physical flow names no placed lane netlist"; exit 1; }

@@ -187,7 +187,7 @@ grades by themselves.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the 1200 configurations' lock and design checks and the slice's bench at 833 ps (the three run the same bench), the comparison of their design descriptions with the base ones and its bad input, the lane through placement at 833 ps, the macro gate stop's bad input on the placed lane, equivalence of the placed lane to the RTL, the early sign-off of every level by both grades' configurations, the floorplan check and the project's own Vt, scan, reset and latency checks with their bad inputs, the FRAMES wrap run, the bad inputs of the layout, flat timing, clock skew and partition budget checks, and the simulator's bench runs with the assertions bound into the crossings and the sequencer |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the 1200 configurations' lock and design checks, the comparison of their design descriptions with the base ones and its bad input, the lane through placement at 833 ps, the macro gate stop's bad input on the placed lane, equivalence of the placed lane to the RTL, the early sign-off of every level by both grades' configurations, the floorplan check and the project's own Vt, scan, reset and latency checks with their bad inputs, the FRAMES wrap run, the bad inputs of the layout, flat timing, clock skew and partition budget checks, and the simulator's bench runs at 833 ps (the 1.2 GHz grade's period) with the assertions bound into the crossings and the sequencer |
 | `make synth-LEVEL` | synthesis of `lane`, `exchange` or `slice` |
 | `make place`, `make finish`, `make gds` | floorplan, power grid, scan and placement; clock tree, routing and repair; GDS, for every level |
 | `make checks` | the project's own checks, each with its bad input |
