@@ -229,7 +229,10 @@ endef
 SIGNOFF_MAKE := $(MAKE) --no-print-directory RELEASE=$(RELEASE) RECORD=$(RECORD)
 
 # A sign-off step that fails does not stop the later ones, so that a release
-# run gives every configuration's verdict; the target fails at the end.
+# run gives every configuration's verdict; the target fails at the end. The
+# project's checks read the slices' sign-off netlists and parasitics, which a
+# slice run empties and writes again, so they run after the slice runs, beside
+# the hand-off.
 signoff:
 	@rm -f $(SIGNOFF_LOGS)/times.txt $(SIGNOFF_LOGS)/failed.txt
 	$(call side_by_side,'lane-layout|$(SIGNOFF_MAKE) gds-lane abstract-lane' 'exchange-layout|$(SIGNOFF_MAKE) gds-exchange abstract-exchange')
@@ -239,10 +242,10 @@ signoff:
 	$(call side_by_side,'signoff-slice-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice' \
 	  'signoff-slice-1200-base|$(SIGNOFF_MAKE) SLICE_REVISION=base SIGNOFF_JOBS=3 signoff-run-slice-1200' \
-	  'signoff-slice-1200-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice-1200' \
-	  'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) sim-frames-wrap && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing \
-	    && $(SIGNOFF_MAKE) SLICE_REVISION=base floorplan-check-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced floorplan-check-slice',go on)
-	$(call side_by_side,'handoff|$(SIGNOFF_MAKE) all',go on)
+	  'signoff-slice-1200-reduced|$(SIGNOFF_MAKE) SLICE_REVISION=reduced SIGNOFF_JOBS=3 signoff-run-slice-1200',go on)
+	$(call side_by_side,'checks|$(SIGNOFF_MAKE) checks && $(SIGNOFF_MAKE) sim-frames-wrap && $(SIGNOFF_MAKE) SLICE_REVISION=reduced check-layout-slice check-scan-slice check-clock-skew check-flat-timing \
+	    && $(SIGNOFF_MAKE) SLICE_REVISION=base floorplan-check-slice && $(SIGNOFF_MAKE) SLICE_REVISION=reduced floorplan-check-slice' \
+	  'handoff|$(SIGNOFF_MAKE) all',go on)
 	@for run in lane exchange slice-base slice-reduced lane-1200 exchange-1200 slice-1200-base slice-1200-reduced; do \
 	  $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); print("signoff:", sys.argv[2], "SIGNOFF", report["verdict"], "(release)" if report["release"] else "")' \
 	    $(BUILD)/signoff/$$run/report.json $$run || echo "signoff: $$run has no report"; \
