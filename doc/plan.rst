@@ -612,6 +612,15 @@ and "Closure at 833 ps"):
   ``ft_in`` into the first feedthrough stage) and -9.9 ps (reduced). Where
   the first round leaves a miss, a second round repairs setup and hold on
   the new extraction and routes the changes; both revisions then met.
+- The project's flat timing of the whole slice counts the port budgets from
+  the register whose clock arrives, midway between early and late, at the
+  mean over every register, the partitions' included. In release 3.1's first
+  layout that register's late arrival lay 12.1 ps after that of the top's
+  reference (base, SS), and ``eq_valid`` into the table set register missed
+  by 7.2 ps flat at 833 ps where the top read +4.9 ps. The top's repair on
+  routed wires therefore repairs setup once more with every maximum input
+  delay of ``clk`` 15 ps longer, and reads the constraints back as given
+  (runs record "Release 3.1").
 - The second feedthrough stage stands in a strip 18.6 um wide beside the
   ``ft_out`` pins (Floorplan of the base revision), where the study had read
   -30.4 ps in the reduced revision.
