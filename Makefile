@@ -371,8 +371,7 @@ ci-function:
 
 # The 1.2 GHz grade's configurations write folders of their own, so that they
 # never empty a whole run's. CI runs their lock and design checks; the bench
-# at 833 ps runs in CI's make sim, since sign-off's compilation of the bench
-# takes over half an hour on each configuration.
+# at 833 ps runs in CI's make sim.
 ci-grade-1200:
 	signoff run signoff/lane-1200.toml --only lock,design --out $(BUILD)/signoff-ci/lane-1200
 	signoff run signoff/exchange-1200.toml --only lock,design --out $(BUILD)/signoff-ci/exchange-1200
