@@ -4,8 +4,9 @@ Release 3.0 repairs
 Release 3.0's slice runs did not end, and its lanes' power and IR items
 waited on a wrong locked entry. This record gives the three repairs of the
 top's RTL, the exchange's budgets toward the sequencer, and the lanes on the
-corrected locked limits, all in one new layout of the slice. The release
-run of these layouts is in runs record "Release 3.1".
+corrected locked limits, all in one new layout of the slice. The sign-off
+runs of these layouts, the slice's ECO that followed them and the release
+run are in runs record "Release 3.1".
 
 A priori frame at the decoder's deadline
 ----------------------------------------

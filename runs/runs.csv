@@ -93,3 +93,10 @@ run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,cells,
 028,exchange,finish at the new shares (flow's figures),c054196,0.0,0,+4.0,,,45.5,21035,028-release-3.0-repairs.rst
 028,slice,finish base with the flow's partition budgets (flow's figures),c054196,0.0,0,+9.5,,,69.2,20548,028-release-3.0-repairs.rst
 028,slice,finish reduced with the flow's partition budgets (flow's figures),c054196,0.0,0,+12.1,,,75.5,20114,028-release-3.0-repairs.rst
+029,slice,sign-off PASS; flat timing check -7.2 ps at 833 (base) where sign-off read +4.9,4044e7a,+4.9,0,+9.2,,0,69.2,20548,029-release-3.1.rst
+029,slice,ECO with the inputs' 15 ps flat margin base (flow's figures),1f72448,+7.0,0,+12.1,,,69.2,20583,029-release-3.1.rst
+029,slice,ECO with the inputs' 15 ps flat margin reduced (flow's figures),1f72448,+25.8,0,+11.6,,,75.5,20126,029-release-3.1.rst
+029,lane,release sign-off PASS (fresh clone; lane-1200; 19.236 mW),f927f21,+45.1,0,+8.5,,0,51.6,9375,029-release-3.1.rst
+029,exchange,release sign-off PASS (fresh clone; exchange-1200; 94.767 mW),f927f21,+45.1,0,+3.9,,0,45.5,21035,029-release-3.1.rst
+029,slice,release sign-off PASS (fresh clone; slice-1200-base; 191.287 mW),f927f21,+20.3,0,+9.4,,0,69.2,20583,029-release-3.1.rst
+029,slice,release sign-off PASS (fresh clone; slice-1200-reduced; 191.641 mW),f927f21,+25.2,0,+10.4,,0,75.5,20126,029-release-3.1.rst
