@@ -618,17 +618,13 @@ the top and 0.5% inside each partition, and the locked sign-off limits hold
 each level to its share. The partitions are measured with ideal supplies at
 their own pins, and the slice with its partitions drawing current at their
 pins and with its supply at the bump points. The figures below come from
-the release run of release 3.0 (runs record "Release 3.0"), at each grade,
+the release run of release 3.1 (runs record "Release 3.1"), at each grade,
 with power taken at the typical corner on the workload run. The 1.2 GHz
 grade's limits take the macro power at 941/833 times the specification's,
 scaled by 34/32 for the 256x34 store SRAM (4.25 and 4.81 mW), and hold each
 level's power at 833 ps to release 2.0's at 941 ps (20.4, 105.4 and 204.1
-mW). The lanes' figures and the slices' come from the stand-in runs
-(``lane-store``, ``lane-1200-store``, ``slice-store`` and
-``slice-1200-store``), because sign-off's power check stops on the locked
-limits' entry for the 256x32 SRAM that the lane no longer holds, and a slice
-takes a partition's power only from a passing run of the partition's own
-(README, Release 3.0).
+mW). A slice takes each partition's power from the partition's own passing
+run at the same grade.
 
 .. list-table::
    :header-rows: 1
@@ -640,24 +636,24 @@ takes a partition's power only from a passing run of the partition's own
      - Power at the workload, 941 / 833 ps
    * - lane
      - 0.5%
-     - 0.19% (1.33 mV)
+     - 0.19% (1.32 mV)
      - 0.21% (1.49 mV)
-     - 17.3 / 19.4 mW
+     - 17.0 / 19.2 mW
    * - exchange
      - 0.5%
-     - 0.28% (``VDD``, 1.94 mV)
-     - 0.31% (``VDD``, 2.17 mV)
-     - 85.0 / 95.3 mW
+     - 0.27% (``VDD``, 1.90 mV)
+     - 0.31% (``VDD``, 2.15 mV)
+     - 83.8 / 94.8 mW
    * - slice, base
      - 2.5%
-     - 1.47% (10.3 mV)
-     - 1.66% (11.6 mV)
-     - 171.6 / 192.4 mW
+     - 1.40% (9.79 mV)
+     - 1.58% (11.1 mV)
+     - 169.2 / 191.3 mW
    * - slice, reduced
      - 2.5%
-     - 1.58% (11.0 mV)
-     - 1.78% (12.4 mV)
-     - 171.7 / 192.4 mW
+     - 1.58% (11.1 mV)
+     - 1.79% (12.5 mV)
+     - 169.5 / 191.6 mW
 
 The slice's power counts each partition copy with the power of its own run
 at the same grade. Release 2.1 drew 16.9 / 18.9 mW a lane and 169.8 / 190.3
@@ -761,8 +757,8 @@ figure that touches them.
 Estimates
 ---------
 
-The figures below come from the release run of release 3.0 (runs record
-"Release 3.0"), and the flat figures from the project's flat timing check on
+The figures below come from the release run of release 3.1 (runs record
+"Release 3.1"), and the flat figures from the project's flat timing check on
 the same layouts. All of them are estimates. Hold reads the same at both
 grades.
 
@@ -776,29 +772,29 @@ grades.
      - Slice, reduced
    * - worst setup slack at SS, 941 ps
      - +98.0 ps
-     - +75.3 ps
-     - +77.1 ps
-     - +79.8 ps
+     - +69.9 ps
+     - +83.3 ps
+     - +84.4 ps
    * - worst setup slack at SS, 833 ps
      - +45.1 ps
-     - +50.5 ps
-     - +9.2 ps
-     - +6.8 ps
+     - +45.1 ps
+     - +20.3 ps
+     - +25.2 ps
    * - worst hold slack at FF
      - +8.5 ps
-     - +6.1 ps
-     - +9.0 ps
-     - +10.3 ps
+     - +3.9 ps
+     - +9.4 ps
+     - +10.4 ps
    * - flat setup at SS, 941 / 833 ps
      -
      -
-     - +74.3 / +13.6 ps
-     - +80.0 / +10.7 ps
+     - +77.2 / +18.0 ps
+     - +86.2 / +27.0 ps
    * - flat hold at FF
      -
      -
-     - +6.6 ps
-     - +6.6 ps
+     - +5.1 ps
+     - +5.2 ps
 
 Every timing figure that touches the SRAM or the register file rests on
 their typical views. The slice's timing is read through the partitions'

@@ -31,6 +31,7 @@ in [doc/integration.rst](doc/integration.rst).
 | 2.0 | d174e0b | one layout per level built at 833 ps and signed off at 941 and 833 ps, with the -16 rule in the RTL | runs "Release 2.0" |
 | 2.1 | 74c2098 | 2.0 with a clock gate in front of every macro clock pin, the 1.2 GHz grade within 2.0's power at 1.0625 GHz | runs "Release 2.1" |
 | 3.0 | 0615f6a | the store parity derivative: 256x34 SRAMs in every lane, erasure of a failing half-word and its counts over APB; not signed off, since its slice runs and hand-off did not end | runs "Release 3.0" |
+| 3.1 | f927f21 | 3.0 with its repairs in one new slice layout: the pick at the decoder's deadline, `INVERT` written again during a transfer, the status crossing under a core reset, the exchange's budgets toward the sequencer, signed off in all eight configurations | runs "Release 3.1" |
 
 Each release is rebuilt and signed off from its own commit, with the locked
 limits that the commit carries: `git checkout COMMIT`, then
@@ -40,15 +41,15 @@ lock, whose files it does not hold. Release 2.1, the last one with the
 74c2098, beside the locked limits of release 2.1: its own
 `signoff/*.limits.toml` are copies of them.
 
-## Main line: release 3.0 with its repairs
+## Main line: release 3.1
 
-The main line is release 3.0, the store parity derivative, with three
-repairs of the top's RTL and new budgets between the exchange and the
-sequencer, in one new layout of the slice (runs record "Release 3.0
-repairs"). Each lane stores its samples in two of the kit's
-`fakeram7_256x34` SRAMs, every word with the even parity of each half, and a
-half that fails on a feedback read is erased and counted (specification,
-Store parity and erasure). Against release 3.0:
+The main line is release 3.1 (runs record "Release 3.1"): release 3.0, the
+store parity derivative, with three repairs of the top's RTL and new budgets
+between the exchange and the sequencer, in one new layout of the slice (runs
+record "Release 3.0 repairs"). Each lane stores its samples in two of the
+kit's `fakeram7_256x34` SRAMs, every word with the even parity of each half,
+and a half that fails on a feedback read is erased and counted
+(specification, Store parity and erasure). Against release 3.0:
 
 - The pick at the 64th equalizer handshake takes every a priori frame whose
   last beat transferred at an earlier `clk` edge. Release 3.0 lost a frame
@@ -62,6 +63,10 @@ Store parity and erasure). Against release 3.0:
   sequencer's logic that the floorplan gives the top. The slice's flow holds
   the top to what they leave it, and `make check-partition-budgets` times
   the whole paths.
+- The slice's repair on routed wires repairs the inputs' setup once more with
+  a 15 ps margin, since the project's flat timing counts the port budgets
+  from a later reference than the top's own timing does (specification,
+  Closure).
 - The lanes' locked limits give a macro power for `fakeram7_256x34` alone,
   so sign-off judges the lanes' power and IR again, and release 3.0's
   stand-in configurations are gone. [signoff/pending](signoff/pending) is
@@ -72,21 +77,13 @@ Store parity and erasure). Against release 3.0:
 No pin of the slice changes, the lane's layout is release 3.0's byte for
 byte, and the latency stays 13 cycles.
 
-The main line's release run (`make signoff RELEASE=1` from a fresh clone) has
-not been made yet. A release run records nothing, and its record check holds
-every run's main figures to [runs/signoff.csv](runs/signoff.csv), so the new
-layouts' figures must first be recorded on the working tree: the partitions by
-whole runs with `--record`, then each slice configuration, once those runs
-have passed, since a slice counts a partition's power only from a passing run
-of the partition's own, and `make signoff RECORD=1` on the working tree runs
-them in that order. Whole runs of the four partition configurations on the
-working tree had passed 7 to 11 checks each, with no failure, after an hour,
-most of it spent compiling the testbench and the gate-level simulations, and
-were stopped there. The slices' records and the release run are next, and
-until then the main line is not signed off. The figures below come from the
-physical flow and the project's own checks on the layouts of c054196 at 833
-ps, the slice's setup figure with the exchange's budgets in the flow's view
-(runs record "Release 3.0 repairs"), which the later commits do not change.
+A fresh clone of f927f21, beside the locked limits, ran `make signoff
+RELEASE=1`, and all eight configurations ended SIGNOFF PASS with the release
+bars, their record checks within the figures of
+[runs/signoff.csv](runs/signoff.csv). The project's checks and the hand-off
+of both revisions followed in the same run (runs record "Release 3.1"). The
+figures below are that run's: sign-off's reports, and the project's checks
+on the same layouts.
 
 Figures marked (est.) are estimates. The SRAM and register-file macros have
 typical timing views only, so timing at the lane and the exchange rests on
@@ -95,32 +92,45 @@ IR drop rest on the macros' typical views and on the locked macro power.
 Where two figures are given for the slice, the first is the base revision's
 and the second the reduced one's.
 
-| Target | Specification | Main line, 1.2 GHz grade (833 ps) | Check |
-|---|---|---|---|
-| Setup at SS, func | slack >= 0 | the flow's extraction: lane +41.8 ps, exchange +12.0 ps, slice +6.3 / +14.3 ps (est.); sign-off not yet run | the flow's final report |
-| Hold at FF | slack >= 0 | the flow's extraction: lane +8.7 ps, exchange +4.0 ps, slice +9.5 / +12.1 ps (est.) | the flow's final report |
-| The top's part at the exchange's pins | within the exchange's 50 / 60 / 70% | 47.6 / 55.7 / 66.2% and 42.9 / 49.4 / 60.2% at 833 ps, less at 941 ps | `make check-partition-budgets` |
-| Function | every bench run passes, with the three repairs' tests | 12 of 12 runs at 833 and 941 ps in the simulator, with the assertions bound into the crossings and the sequencer | `make sim` |
-| A priori deadline | a frame complete one edge before the 64th handshake is picked | `apr_deadline` passes; it fails on release 3.0's RTL | `make sim` |
-| Lane GDS in both revisions | identical, and release 3.0's | `finish.gds` 0b2f5533... in both, equal to release 3.0's | the flow |
-
-The exchange's `finish.gds` is c2cf62fd..., the slice's own 9003bca8... (base)
-and 3250f4a5... (reduced). Release 3.0's sign-off figures, of a different
-slice layout and of the exchange at its old budgets, are in runs record
-"Release 3.0".
+| Target | Specification | 1.0625 GHz grade, 941 ps: runs `lane`, `exchange`, `slice-base`, `slice-reduced` | 1.2 GHz grade, 833 ps: runs `lane-1200`, `exchange-1200`, `slice-1200-base`, `slice-1200-reduced` | Check |
+|---|---|---|---|---|
+| Power at the workload | at 833 ps at most 20.4 / 105.4 / 204.1 mW (lane / exchange / slice), release 2.0's at 941 ps | lane 17.0 mW, exchange 83.8 mW, slice 169.2 / 169.5 mW (est.) | lane 19.2 mW, exchange 94.8 mW, slice 191.3 / 191.6 mW (est.) | sign-off, power and goals |
+| Setup at SS, func | slack >= 0 | lane +98.0 ps, exchange +69.9 ps, slice +83.3 / +84.4 ps; flat +77.2 / +86.2 ps (est.) | lane +45.1 ps, exchange +45.1 ps, slice +20.3 / +25.2 ps; flat +18.0 / +27.0 ps (est.) | sign-off, slack; `make check-flat-timing` |
+| Hold at FF | slack >= 0 | lane +8.5 ps, exchange +3.9 ps, slice +9.4 / +10.4 ps; flat +5.1 / +5.2 ps (est.) | the same | sign-off, slack; `make check-flat-timing` |
+| Port registers' clock arrivals at SS | within 5% of the period of their mean | slice 22.5 / 21.2 ps, exchange 19.3 ps, lane 6.9 ps, of 47.05 ps | the same, of 41.65 ps | sign-off, clocks |
+| Clock means across partitions | within 25 ps | 17.2 / 4.4 ps at SS, 6.3 / 3.0 ps at FF | the same | `make check-clock-skew` |
+| The top's part at the exchange's control and status pins | within the exchange's 50 / 60 / 70% | base 41.9 / 49.4 / 58.6% | base 47.4 / 55.8 / 66.2%; reduced 42.9 / 49.4 / 60.1%, from a run of the check on the working tree's identical layout | `make check-partition-budgets` (base in `make checks`) |
+| Static IR drop | 0.5% each partition, 2.5% top | lane 0.19%, exchange 0.27%, slice 1.40% / 1.58% (est.) | lane 0.21%, exchange 0.31%, slice 1.58% / 1.79% (est.) | sign-off, ir |
+| Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | 2.00 | sign-off, bench (testbench run `test=workload`) |
+| Latency to an interleaver bank | <= 15 cycles | 13 on every beat | 13 on every beat | `make check-latency` |
+| Function | every bench run passes, with the three repairs' tests | every configuration's 12 bench runs pass | the same; `make sim` 12 of 12 at 833 and 941 ps, with the assertions bound into the crossings and the sequencer | sign-off, bench; `make sim` |
+| A priori deadline | a frame complete one edge before the 64th handshake is picked | `apr_deadline` passes; it fails on release 3.0's RTL | the same | sign-off, bench; `make sim` |
+| SLVT share | <= 35% of cells | 3.7% overall; lane 4.9%, exchange 0.2%, top 4.9% (one layout) | the same | `make check-vt` |
+| Die area, lane / exchange / slice | at most 4,700 / 13,550 / 51,600 um2 | 4,676.8 / 13,183.2 / 50,207.5 and 46,148.6 um2 | the same | sign-off, goals |
+| Utilization, lane / exchange | 51.0 to 52% / 45.0 to 46%, spares in | 51.61% / 45.55% | the same | `make check-layout` |
+| Channels between partitions | <= 12 um | 6.9 to 10.2 um | the same | `make check-layout` |
+| Outline and pins | release 1.0's slice outline and every pin in both revisions | 1,785 of 1,785 pins and the die as listed, both revisions | the same | `make check-release-pins` |
+| Lane and exchange GDS in both revisions | identical, the lane's release 3.0's | identical on every layer; lane `finish.gds` 0b2f5533..., release 3.0's | the same | `make check-identity` |
+| DRC beyond a stock block, LVS | none, clean | 0 and clean at every level | the same | sign-off, drc and lvs |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | lines and branches: lane 96.6% / 93.1%, exchange and slice 100%; mutants: lane 30/30 and 20/20, exchange 28/30 and 20/20, slice 27/30 and 20/20 | the same | sign-off, coverage and mutants |
 
 ### Closed
 
 - The three repairs each have a test in the bench that fails on release
-  3.0's RTL and passes now at 833 and 941 ps (`apr_deadline`,
-  `invert_held`, `status_reset`), and `make sim` passes 12 of 12 runs at
-  both periods. An assertion bound into both crossings checks that held data
-  never change while the other side may take them.
+  3.0's RTL and passes now (`apr_deadline`, `invert_held`, `status_reset`),
+  in sign-off's bench runs of all eight configurations and in `make sim` at
+  833 and 941 ps. An assertion bound into both crossings checks, in
+  `make sim`, that held data never change while the other side may take
+  them.
 - The exchange's budgets toward the sequencer come from the floorplan's wire
-  and the sequencer's gates, the slice's flow holds the top to them, and
-  `make check-partition-budgets` passes both revisions at both grades.
-- The lanes' pending rows and the stand-in configurations are gone with the
-  corrected locked limits.
+  and the sequencer's gates, the exchange signs off at them at both grades,
+  the slice's flow holds the top to them, and `make check-partition-budgets`
+  passes both revisions at both grades.
+- The lanes' power and IR are judged by their own runs again, and the lanes'
+  pending rows and the stand-in configurations are gone with the corrected
+  locked limits.
+- The flat timing miss of the first layout at 833 ps (-7.2 ps, base) is
+  repaired in the slice's ECO stage.
 - The interface and the specification state the outcomes that were open or
   misstated: `INVERT` written 0 or again, its timing against `BUSY`, the age
   of a status read and its value during a core reset, unaligned addresses,
@@ -129,26 +139,31 @@ slice layout and of the exchange at its old budgets, are in runs record
 
 ### Open
 
-- The main line is not signed off: the whole sign-off runs of its layouts,
-  their record in `runs/signoff.csv`, and the release run from a fresh
-  clone are still to be made. Until then its timing, power and IR figures
-  are the flow's, and release 3.0's sign-off figures do not hold for the
-  new slice and exchange.
 - Every timing, power and IR figure is an estimate, since the kit's SRAM and
   register file have typical views only.
+- The exchange's hold at FF is +3.9 ps in sign-off (release 3.0: +6.1 ps),
+  the thinnest margin of the release.
 - The slice's flow holds the top to the exchange's shares by maximum delays
   from or to the exchange's control and status pins. From the status pins
   they cut the hold paths too, so hold there rests on sign-off alone (152.9
   ps in the flow before the cut). The top's part is measured on the flow's
-  extraction at SS only: 47.6 / 55.7 / 66.2% of the period at 833 ps in the
-  base revision and 42.9 / 49.4 / 60.2% in the reduced one, against shares
-  of 50 / 60 / 70%.
+  extraction at SS only.
+- The flat timing's input margin in the slice's ECO is a fixed 15 ps, from
+  the 12.1 ps that the first layout showed; the flow does not compute the
+  flat reference itself.
 - The pick's registered membership is checked by an assertion at every edge
   of the simulator's bench runs (`make sim`, in CI), not by a proof.
   Sign-off's bench refuses checkers bound into the design, so its runs carry
   neither that assertion nor the crossings' held-data checks.
 - After a failing last beat and a core reset the bench shows that nothing is
   counted after the reset, not that the event was counted before it.
+- Mutants that survive in sign-off's draw: the exchange's two of release
+  2.1, the slice's two of release 2.1, and in the slice `issue_first`
+  inverted at the table sets, which clears a set's `INVERT` at the second
+  beat of the first frame that uses it in place of the first. By reasoning
+  alone no port shows it, since the lanes take the request at the first beat
+  and no other issue of that set's first pass falls between; no test was
+  added in this release (runs record "Release 3.1").
 - Hand-made mutants that survive, as in release 3.0: the top's register of
   the lanes' error pulses without its reset (the pulse is low through any
   core reset), and a core reset that leaves a taken `INVERT` (the core loads
@@ -195,7 +210,7 @@ grades by themselves.
 | `make sim-frames-wrap` | the testbench's run of 65,536 first-pass frames, in which FRAMES wraps to 0 |
 | `make early` | the early sign-off of every level |
 | `make` | the hand-off of both revisions in `build/handoff/base` and `build/handoff/reduced`: each level's GDS, LEF and SPEF, Liberty and clock arrivals by corner, netlist and SDC by mode, and the sign-off reports, with a `SHA256SUMS` file; a sign-off runs only where no run of its current files exists |
-| `make signoff` | every level rebuilt to GDS with its views and signed off by all eight configurations, the project's checks at both grades and the slice's floorplan checks, then the hand-off, with independent steps side by side; `RELEASE=1` applies the release bars, `RECORD=1` (not with `RELEASE=1`) records each run's main figures in `runs/signoff.csv`, and each step's log and time is in `build/logs` |
+| `make signoff` | every level rebuilt to GDS with its views and signed off by all eight configurations, then the project's checks at both grades and the slice's floorplan checks beside the hand-off, with independent steps side by side; `RELEASE=1` applies the release bars, `RECORD=1` (not with `RELEASE=1`) records each run's main figures in `runs/signoff.csv`, and each step's log and time is in `build/logs` |
 | `make power` | each level's power by group on the bench's sustained run at both grades, with the flow's own power analysis, in `build/power` (`make power-LEVEL` for one level at `CORE_PERIOD_PS`) |
 | `make macro-pins-LEVEL` | clock arrival, setup and hold at every macro pin of the lane or the exchange and at its macro gates' enables, at SS and FF |
 | `make register-activity` | the share of clock edges at which each register of lane XI, the exchange and the top changes on the sustained run, with the duty of its load condition |
