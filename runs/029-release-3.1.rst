@@ -13,8 +13,9 @@ release run from a fresh clone.
 The bench's compilation
 -----------------------
 
-Release 3.0's whole sign-off runs did not end in their sessions, and the
-partition runs on the working tree had passed 7 to 11 checks after an hour.
+Release 3.0's slice runs had not ended 65 minutes after they started, and
+the partition runs on the working tree had passed 7 to 11 checks after an
+hour.
 Most of the time went into the C++ compilation of the bench, which sign-off
 builds for its bench, coverage, mutant, gate-level and activity runs of each
 configuration. The compiler had inlined the reference model's frame
@@ -22,7 +23,7 @@ functions into the bench's monitor and unrolled their loops there (one
 function of 428,000 lines, 44 MB of C++ in all), and every test into one
 coroutine of 96,000 lines.
 
-The model's frame and beat functions and the bench's random and frame helpers
+The model's frame and beat functions and the bench's random and frame functions
 now carry the metacomment ``no_inline_task``, and each test runs in an
 initial process of its own that the test sequence starts and waits for. The
 random state passes from the sequence to the test and back, so that a test
