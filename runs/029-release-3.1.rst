@@ -290,9 +290,17 @@ survivor in the slice is new in this draw:
        ``dmp_lane``), and the other beats of a first pass follow it in the
        same first-pass slot, with no load of the current set and no issue of
        another frame of that set between them. This rests on reading the
-       RTL; no proof was run and no test was added.
+       RTL; no proof was run.
 
-The design and the draw are unchanged.
+The design and the draw are unchanged. For the third survivor the bench's
+checks bound into the design (``tb/checks``, run by ``make sim`` and in CI)
+now hold that a set's ``INVERT`` is clear after the edge that issues the
+first beat of a first pass that uses it. On a scratch copy of the RTL with
+``issue_first`` inverted, ``make sim`` failed the run
+``+test=eq_errors,store_parity,invert_held +seed=7`` with "INVERT of set 1
+still set after the first beat of its first frame" and passed the other 11;
+on the RTL as it is all 12 pass. Sign-off's bench refuses bound checkers,
+so the mutant still survives in sign-off's draw.
 
 What was not done
 -----------------

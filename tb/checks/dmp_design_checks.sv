@@ -78,3 +78,38 @@ bind dmp_sequencer dmp_pick_check u_pick_check (
   .pending   (pending_q),
   .belongs   (belongs_q)
 );
+
+// A set's self-test request is cleared at the edge that issues the first beat of the first frame whose first
+// pass uses it, the edge at which each lane takes the request into that frame (specification, Store parity and
+// erasure). A load of the set at that edge writes a new request and is left out.
+module dmp_invert_clear_check
+  import dmp_pkg::*;
+(
+  input logic                        clk,
+  input logic                        rst,
+  input logic                        issue_valid,
+  input logic                        issue_pass,
+  input logic [STORE_ADDR_WIDTH-1:0] issue_addr,
+  input logic                        issue_set,
+  input logic [1:0]                  load,
+  input logic [1:0]                  invert
+);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   issue_valid && !issue_pass && issue_addr[BEAT_INDEX_WIDTH-1:0] == '0 && !load[issue_set] |=>
+                   !invert[$past(issue_set)])
+    else dmp_slice_tb.fail($sformatf("%m: INVERT of set %0d still set after the first beat of its first frame",
+                                     $past(issue_set)));
+
+endmodule
+
+bind dmp_slice dmp_invert_clear_check u_invert_clear_check (
+  .clk         (clk),
+  .rst         (core_logic_rst),
+  .issue_valid (ctl_valid),
+  .issue_pass  (ctl_pass),
+  .issue_addr  (ctl_addr),
+  .issue_set   (ctl_set),
+  .load        (u_tables.load),
+  .invert      (u_tables.invert_q)
+);

@@ -162,8 +162,9 @@ and the second the reduced one's.
   inverted at the table sets, which clears a set's `INVERT` at the second
   beat of the first frame that uses it in place of the first. By reasoning
   alone no port shows it, since the lanes take the request at the first beat
-  and no other issue of that set's first pass falls between; no test was
-  added in this release (runs record "Release 3.1").
+  and no other issue of that set's first pass falls between. An assertion
+  bound into the slice catches it in `make sim` (and CI), but sign-off's
+  bench refuses bound checkers (runs record "Release 3.1").
 - Hand-made mutants that survive, as in release 3.0: the top's register of
   the lanes' error pulses without its reset (the pulse is low through any
   core reset), and a core reset that leaves a taken `INVERT` (the core loads
