@@ -103,7 +103,7 @@ and the second the reduced one's.
 | Static IR drop | 0.5% each partition, 2.5% top | lane 0.19%, exchange 0.27%, slice 1.40% / 1.58% (est.) | lane 0.21%, exchange 0.31%, slice 1.58% / 1.79% (est.) | sign-off, ir |
 | Throughput | >= 1.98 new samples per dimension per cycle | 2.00 | 2.00 | sign-off, bench (testbench run `test=workload`) |
 | Latency to an interleaver bank | <= 15 cycles | 13 on every beat | 13 on every beat | `make check-latency` |
-| Function | every bench run passes, with the three repairs' tests | every configuration's 12 bench runs pass | the same; `make sim` 12 of 12 at 833 and 941 ps, with the assertions bound into the crossings, the sequencer and the table sets | sign-off, bench; `make sim` |
+| Function | every bench run passes, with the three repairs' tests | every configuration's 12 bench runs pass | the same; `make sim` on the main line after the release run: 12 of 12 at 833 and 941 ps, with the assertions bound into the crossings, the sequencer and the table sets | sign-off, bench; `make sim` |
 | A priori deadline | a frame complete one edge before the 64th handshake is picked | `apr_deadline` passes; it fails on release 3.0's RTL | the same | sign-off, bench; `make sim` |
 | SLVT share | <= 35% of cells | 3.7% overall; lane 4.9%, exchange 0.2%, top 4.9% (one layout) | the same | `make check-vt` |
 | Die area, lane / exchange / slice | at most 4,700 / 13,550 / 51,600 um2 | 4,676.8 / 13,183.2 / 50,207.5 and 46,148.6 um2 | the same | sign-off, goals |
