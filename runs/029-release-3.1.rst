@@ -224,6 +224,9 @@ Flat setup at SS reads +77.2 / +18.0 ps (base, 941 / 833 ps) and +86.2 /
 +27.0 ps (reduced), and flat hold at FF +5.1 and +5.2 ps. The top's part at
 the exchange's pins in the base revision is 41.9 / 49.4 / 58.6% at 941 ps
 and 47.4 / 55.8 / 66.2% at 833 ps, of shares of 50 / 60 / 70%.
+The release run's ``make checks`` ran at the default 833 ps; ``make checks
+CORE_PERIOD_PS=941`` on the working tree's identical layouts, after the
+release run, passed 27 of 27 as well (1,022 s).
 ``make checks`` runs the budget check on the base revision only; a run of
 ``make SLICE_REVISION=reduced check-partition-budgets`` on the working
 tree's identical reduced layout read 42.9 / 49.4 / 60.1% at 833 ps and
